@@ -1,0 +1,137 @@
+Hebe-RCU design review
+======================
+
+The plan was reviewed against the requirements before design work began.
+Each reviewer hunted one kind of fault (ordinary operation, limits and
+errors, budgets) and reported only faults shown with a concrete failing
+case. The plan was then fixed, and the specification carries every fix.
+
+The last column names the testbench run or the flow step that must show the
+fix. None of them has run yet, so the table says what will cover each
+finding, not that it passes. The reference model's own checks
+(``tests/test_model.py``) exercise the model's side of findings 1, 2, 5 and 9,
+but they say nothing about the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 26 14
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 1
+     - Commit freed old tags from op records read before rename wrote them
+     - A staging read one group ahead held records of squashed ops, or of
+       nothing after reset, when commit caught up with rename or after a
+       mispredict near the head. A live tag was freed and handed out twice,
+       and staging behind a one-cycle macro could not keep four commits per
+       cycle.
+     - High
+     - Commit is decided from the scoreboard alone. The four banks are read at
+       the commit-pointer register and old tags and store commit follow one
+       cycle later. A record is written two edges after rename and read at
+       least four cycles after.
+     - Bench runs ``mispredict`` and ``workload``
+   * - 2
+     - Commit could retire wrong-path ops in cycle 2 of a mispredict
+     - Branch 40 waits at the commit head while 41 to 43 (two writes and a
+       store) are done. Its report sets done at edge 2 while the window still
+       ends at 44, so commit retires 41 to 43, sends a wrong-path store commit
+       and frees tags that the restore maps again.
+     - High
+     - The window is cut to end after the branch at edge 2, the edge that
+       marks the branch done and loads the squash.
+     - Bench run ``mispredict``
+   * - 3
+     - Decode could not tell which mispredict the block accepted
+     - A squashed branch reports a mispredict in cycle 3, or two branches
+       report in one cycle. Decode, flushing on raw reports, follows the wrong
+       one, and the block renames that path as correct.
+     - High
+     - New output ``dec_flush`` with ``dec_flush_seq``, driven with the squash
+       and at an exception. Decode flushes only on it.
+     - Bench run ``mispredict``
+   * - 4
+     - Exception restore could read a macro word at the edge it was written
+     - The group that holds the faulting op's nearest younger checkpoint is in
+       R when the exception is detected. Its snapshot and records reach the
+       macros at the edge of the first read, and a stale snapshot is restored.
+     - High
+     - Rename is held from detection. The first macro read comes two edges
+       after the last group left R.
+     - Bench run ``exception``
+   * - 5
+     - Rename was not held during the exception walk
+     - A fault with 100 ops behind it and no younger checkpoint walks for 25
+       cycles with every stall condition false. A new group reads a squashed
+       mapping, and the walk later hands its tags out again.
+     - High
+     - ``dec_ready`` is low from exception detection until the walk ends.
+     - Bench run ``exception``
+   * - 6
+     - ``ren_ready`` to ``dec_ready`` had 141 ps
+     - 1,176 - 530 - 470 - 35 ps leaves 141 ps for two port buffers, logic and
+       about 67 um of wire, about 30 ps short at SS.
+     - High
+     - One-group skid entry at the decode port, ``dec_ready`` from a flop.
+     - Bench run ``stalls``, and placed timing at SS
+   * - 7
+     - Region D could not hold its macros
+     - Four 6.08 um macros with two 8 um pin channels need 40.3 um, 48.3 um
+       with halos, in a 40 um region.
+     - High
+     - Region D widened to x 72 to 120.
+     - Floorplan stage and ``scripts/check_floorplan.py``
+   * - 8
+     - An APB access across a core reset alone failed and took effect, or took
+       effect twice
+     - A write reaches the core, then a short ``rst_n`` clears the core's end
+       of the handshake. After reset the core sees the request still high and
+       writes again, while the APB side may already have ended the access with
+       an error.
+     - Medium
+     - The core-side end of the crossing is reset by the synchronized
+       ``apb_presetn``. It decides each outcome and, during a core reset,
+       acknowledges with an error bit and does nothing.
+     - Bench run ``core_reset``
+   * - 9
+     - A second branch in a group corrupted the map and free list
+     - Lane 0 holds branch X and lane 2 branch Y, with one checkpoint. Whichever
+       branch mispredicts, an op between them is either restored away while
+       live or left mapped while squashed.
+     - Medium
+     - The group is split at the second branch, the rest is renamed in the next
+       cycle with its own checkpoint, and ``MULTI_BRANCH`` is set.
+     - Bench run ``protocol``
+   * - 10
+     - Region B was overfull at 52% while region C was nearly empty
+     - B needed 5,904 um² in 5,440 um², and C held 12%.
+     - Medium
+     - B and C split at y 132.
+     - Placement density per region in the first placed run
+   * - 11
+     - The fallback outline handed off a square footprint
+     - A notch blocked on every layer in the abstract leaves the data TLB no
+       room and the store-commit pins unreachable.
+     - Medium
+     - The abstract is an L with the notch unobstructed, whatever the flow uses
+       inside.
+     - Hand-off LEF read-back (not yet run)
+   * - 12
+     - The two power meshes had no crossing layer pair
+     - M6 and M8 are both horizontal, so the lower and upper meshes meet only
+       where straps happen to overlap.
+     - Medium
+     - Sparse narrow M7 straps connect each adjacent pair.
+     - Power grid and static IR drop at sign-off (not yet run)
+
+The bench runs ``apb_reset``, ``apb``, ``storm`` and ``random`` (seeds 1 and
+2) are not tied to a single finding.
+
+After the review, the mispredict restore moved from edge 3 to edge 4, and the
+first correct-path group from edge 4 to edge 5. The spare cycle of the
+five-cycle bound now carries the checkpoint index to the snapshot macros.
+This change keeps both bounds, and it has not been reviewed again.

@@ -1,0 +1,426 @@
+Hebe-RCU specification
+======================
+
+Hebe-RCU is the rename, recovery and commit unit of one core of a server
+processor. It sits between decode and the core's six issue queues (four main,
+two bypass). Every cycle it renames up to four decoded ops onto physical tags,
+gives each a sequence number, and commits up to four completed ops in program
+order. When a branch mispredicts, it restores the rename state from a
+checkpoint and squashes the queues. When an op raises an exception, it
+restores the nearest younger checkpoint and walks the op records back to the
+faulting op.
+
+The block is one hardened level, ``hebe_rcu``, implemented flat in ASAP7 at
+850 MHz. It contains sixteen SRAM macros and about 48,000 standard cells as
+placed. The recovery scheme follows the tag-tracked machine of "Hal Reveals
+Multichip SPARC Processor" (Microprocessor Report, March 1995). Sequence
+numbers and the window between the commit and allocation pointers come from
+its section "Register Windows Complicate Renaming". The per-branch map
+checkpoint with a one-cycle restore, and the exception that restores the
+first checkpoint after the fault and then steps back four ops at a time, come
+from its section "Branches Cause Checkpoints". Hebe-RCU steps back four ops
+per cycle instead of four every two cycles.
+
+What you see at the ports and registers is defined in the Hebe-RCU
+interface. This page describes how the block produces it. Where the interface leaves a cycle
+or an order free, this page fixes it, and the reference model follows this
+page.
+
+Units
+-----
+
+================================== ===================================================== ==================
+Module                             Function                                              Main state
+================================== ===================================================== ==================
+``hebe_rcu``                       Port registers, reset pipeline, wiring                2 reset flops
+``rcu_rename``                     Decode register (D) with one skid entry, dependency   4 group registers
+                                   override, sequence numbers, renamed-op register (O)
+``rcu_map_table``                  64 entries of 8 bits. 12 reads, 4 writes, one 512-bit 512 flops
+                                   restore and 4 walk writes per cycle
+``rcu_free_list``                  192-entry tag FIFO. 4 allocations at the head, 4      1,536 flops
+                                   frees at the tail, head restore and walk-back
+``rcu_checkpoint``                 64 checkpoints in round-robin order. Free-list head   64 x 17 flops,
+                                   and branch sequence number per checkpoint, snapshot   8 macros
+                                   macros
+``rcu_op_store``                   Op records and PCs, four banks by sequence number     8 macros
+``rcu_scoreboard``                 128 entries of done, exception and 5-bit cause        896 flops
+``rcu_commit``                     Commit pointer, commit decision, freed tags, store
+                                   commit, exception detection
+``rcu_recovery``                   Mispredict selection, squash copies, ``dec_flush``,
+                                   trap report, restore and walk sequencing
+``rcu_apb``                        APB slave, registers, counters, crossings
+``rcu_sram_64x64``                 Wrapper around ``fakeregfile_64x64``
+``rcu_sram_32x46``                 Wrapper around ``fakeregfile_32x46``
+``rcu_clock_gate``, ``rcu_sync``   Wrappers around ``ICGx1_ASAP7_75t_*`` and a
+                                   two-flop synchronizer
+================================== ===================================================== ==================
+
+A sequence number is an 8-bit value, a 7-bit index and a wrap bit. The
+``WINDOW`` parameter sets the scoreboard depth and the used depth of each
+op-record bank. It is 128. One 32-word macro per bank covers a window of up
+to 128, so a larger window would break the sixteen-macro count. If the first
+synthesis lands far from 48,000 cells, the window is reduced toward 96 only
+when the count is high. Otherwise the size in this page is corrected.
+
+Pipeline
+--------
+
+Cycle *n* is the cycle after clock edge *n*, as in the Hebe-RCU interface.
+
+Rename
+~~~~~~
+
+A group that decode presents in cycle 0 with ``dec_ready`` high moves as
+follows.
+
+========= ==========================================================================
+When      Action
+========= ==========================================================================
+Edge 1    Group captured in D, or in the skid entry when D holds a stalled group
+Cycle 1   Rename (R): 12 map reads, override from older lanes of the group, up to
+          four tags from the head flops, sequence numbers, checkpoint allocation
+Edge 2    Map table and free-list head written, group loaded into O
+Cycle 2   ``ren_*`` driven
+Edge 3    Op records, PCs and (for a branch group) the snapshot written to the macros
+========= ==========================================================================
+
+The four tags at the head of the free list are held in flops and refilled
+from the FIFO off the allocation loop. A group with two branches is split
+at the second branch. The lanes below it are renamed in cycle 1, and the
+rest stays in D and is renamed in cycle 2 with its own checkpoint. The split
+sets ``MULTI_BRANCH``.
+
+The checkpoints form a circular FIFO of 64. A branch group takes the entry at
+the allocation pointer, and the snapshot holds the map and the free-list head
+just after the branch lane. An op that is not a branch carries the
+allocation pointer minus one as its ``ren_ckpt`` (63 after reset). A
+committed branch releases the oldest entry. A mispredict keeps the branch's
+own entry and rewinds the allocation pointer to the entry after it. An
+exception releases every entry and rewinds the pointer to the oldest live
+one, so the checkpoint numbers after an exception are those that the
+faulting op and its successors had before.
+
+Stalls and the skid entry
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The group in D waits in R when any stall condition listed in the Hebe-RCU
+interface holds. ``dec_ready`` is a flop. It is set at an edge when, after that edge,
+D and the skid entry together hold at most one group and no recovery, walk,
+``HOLD`` or core reset is active. A group that decode presents in the first
+cycle of a stall is therefore still taken, into the skid entry, and
+``dec_ready`` is low from the next cycle. ``ren_ready`` reaches only flops
+(the O register, D, the skid entry and the ``dec_ready`` flop).
+
+Completion and commit
+~~~~~~~~~~~~~~~~~~~~~
+
+A completion report in cycle 0 moves as follows.
+
+========= ==========================================================================
+When      Action
+========= ==========================================================================
+Edge 1    ``cmp_*`` captured in region E
+Cycle 1   Window filter, mispredict selection, decode to the 128 entries
+Edge 2    Scoreboard written (done, exception, cause)
+Cycle 2   Commit decided from the scoreboard alone. The four op-record banks and
+          the PC banks are read at the commit-pointer register
+Edge 3    Commit pointer advanced, records registered, branch checkpoints released
+Edge 4    Old tags written at the free-list tail through the register between
+          regions E and B, ``stc_*`` registers loaded
+Cycle 4   ``stc_*`` driven
+========= ==========================================================================
+
+Commit takes the longest run of up to four done ops without an exception
+that starts at the commit pointer and stays inside the window. A report
+that is outside the window in cycle 1 is dropped and counted in ``STALE``.
+When two ports report one sequence number in one cycle, the higher port is
+recorded.
+
+Mispredict recovery
+~~~~~~~~~~~~~~~~~~~
+
+The report is in cycle 0. The spare cycle inside the five-cycle bound is
+spent on a register that carries the checkpoint index from region E to the
+snapshot macros in region B.
+
+========= ==========================================================================
+When      Action
+========= ==========================================================================
+Edge 1    Report captured
+Cycle 1   Oldest mispredict in the window selected
+Edge 2    Six squash registers and ``dec_flush`` loaded with branch + 1. Allocation
+          pointer set to branch + 1, which cuts the window. Branch marked done. D,
+          skid and O cleared, and the group that transfers at this edge dropped.
+          Younger checkpoints released. Checkpoint index registered next to the
+          macros. ``dec_ready`` cleared
+Cycle 2   ``sq_*`` and ``dec_flush`` driven
+Edge 3    Snapshot macros take the read address
+Cycle 3   Snapshot at the macro outputs
+Edge 4    Map table and free-list head restored, ``dec_ready`` set
+Edge 5    First correct-path group captured, on ``ren_*`` in cycle 6
+========= ==========================================================================
+
+The squash time is 2 cycles and the recovery time 4, against the bound of 5
+for both. An older mispredict selected while a recovery runs starts again
+from its own edge 2, and the pending restore is cancelled.
+
+Exception walk-back
+~~~~~~~~~~~~~~~~~~~
+
+The faulting op is done at the commit pointer in cycle 0. The group in R in
+cycle 0 is still renamed, and it appears on ``ren_*`` in cycle 1.
+
+=========== ========================================================================
+When        Action
+=========== ========================================================================
+Edge 1      ``dec_ready`` cleared, rename held
+Edge 2      Squash, ``dec_flush`` and trap report loaded with the faulting op.
+            Window emptied, every checkpoint released, D, skid and O cleared
+Edge 3      Snapshot macros take the address of the oldest live checkpoint
+Edge 4      Map table and free-list head restored from it, if one is live
+Edge 4+k    Walk step *k* (1 to *K*): up to four records, youngest first, write
+            their old tags into the map and move the head back by one per
+            destination
+Edge 4+K    ``dec_ready`` set, high from cycle 4+K
+=========== ========================================================================
+
+The walk covers *N* ops, from the oldest live checkpoint's branch down to
+the faulting op, or from the youngest op when no checkpoint is live, and
+*K* = ceil(*N*/4). With *N* at most 128, ``dec_ready`` is high again by cycle
+36. The last group left R at edge 1 and its macros are written at edge 2,
+one edge before the first read.
+
+Memories
+--------
+
+All sixteen macros are 1R1W with separate read and write clocks, both on
+``clk``, and one cycle of read latency. Every pin is on the west edge on M4.
+The kit's Liberty for them is typical only, so every figure that depends on
+them carries a 10% derate and is marked as an estimate. The kit's Verilog
+model has the wrong ports, so the wrappers use the project's own model,
+which returns the old word when a read and a write meet on one address. The
+block never issues that case.
+
+=================== ======================= ===== ==================================================
+Store               Macro (size in um)      Count Organization
+=================== ======================= ===== ==================================================
+Snapshots           ``fakeregfile_64x64``   8     Word = checkpoint index. Macro *m* holds
+                    (8.36 x 28.0)                 registers 8\ *m* to 8\ *m*\ +7, 8 bits each
+Op records          ``fakeregfile_32x46``   4     Bank *b* holds index mod 4 = *b*, word = index / 4
+                    (6.08 x 16.8)
+PCs                 ``fakeregfile_32x46``   4     As the op records
+=================== ======================= ===== ==================================================
+
+A group's lanes have consecutive sequence numbers, so each op-record and PC
+bank takes at most one write per cycle. Commit and the walk read four
+consecutive numbers, one per bank. The op record uses 31 of the 46 bits.
+
+======= =================== =========================================
+Bits    Field               Use
+======= =================== =========================================
+5:0     ``dst``             Architectural destination
+6       ``dst_en``          Destination written
+14:7    ``old_tag``         Tag freed at commit, written back by the walk
+22:15   ``new_tag``         Tag allocated at rename
+28:23   ``ckpt``            ``ren_ckpt`` of the op
+29      ``branch``          Releases a checkpoint at commit
+30      ``store``           Drives ``stc_*`` at commit
+45:31                       Unused, written as zero
+======= =================== =========================================
+
+The technology set-up (``make platform``) builds a run-time copy of the
+ASAP7 platform outside the checkout without the withdrawn
+``fakeram7_64x256`` views, so any reference to that shape fails the build.
+
+Clocks, resets and modes
+------------------------
+
+============ ============== ============================ ===================
+Clock        Port           Period in ``func``           Period in ``shift``
+============ ============== ============================ ===================
+``clk``      ``clk``        1.176 ns (850 MHz)           10 ns
+``apb_pclk`` ``apb_pclk``   10 ns, asynchronous to clk   10 ns
+============ ============== ============================ ===================
+
+The modes are ``func`` and ``shift``. Setup is closed at SS (0.63 V, 100 C)
+and hold at SS and FF, with 5% OCV, 35 ps setup and 10 ps hold uncertainty.
+Every flop is a scan flop with a synchronous reset. After synthesis the
+flops are swapped to ASAP7 ``SDFHx1``, which inverts, and stitched by
+location into 16 chains on ``clk`` and one on ``apb_pclk``. Clock gates are
+``ICGx1`` with the scan enable tied to ``scan_en``.
+
+``rst_n`` passes two flops before it reaches the core logic. The internal
+reset is active in cycle *n* when ``rst_n`` was low in cycle *n*-2, and the
+flops take their reset values at the edge that ends such a cycle. The
+outputs are therefore low from the third cycle after ``rst_n`` falls, and
+``dec_ready`` rises in the third cycle after ``rst_n`` rises.
+
+The APB crossing is a four-phase request and acknowledge through
+``rcu_sync``. Its core-side end runs on ``clk`` but is reset by the
+synchronized ``apb_presetn``, not by ``rst_n``. It decides the outcome of
+each access in the core domain and acknowledges with an error bit, without
+any effect, while the core is in reset. A core reset alone therefore never
+repeats or half-completes an access. An APB reset alone leaves ``CTRL`` and
+all core state as they are.
+
+Floorplan
+---------
+
+The outline is an L inside a 160 x 160 um box. The northeast notch (x 80 to
+160, y 54 to 160) belongs to the data TLB of the load-store unit and holds
+no rows, grid or routing. If every stage carries the L polygon, the die is
+drawn as an L. Otherwise the die is the box with the notch blocked on every
+layer inside the flow only. In both cases the hand-off abstract is an L with
+the notch unobstructed, so the data TLB can be placed there and the
+store-commit pins reached from it.
+
+================= ======================== ======================================================== ========
+Region            Place (um)               Contents                                                 Density
+================= ======================== ======================================================== ========
+A, rename corner  x 0 to 72, y 0 to 54     D, skid, R and O registers, map table, dependency logic  46%
+B, checkpoint     x 0 to 80, y 54 to 132   8 snapshot macros in two rows of four, free list,        62%
+                                           checkpoint control
+C, control        x 0 to 80, y 132 to 160  APB, crossings, counters                                 20%
+D, op store       x 72 to 120, y 0 to 54   8 record and PC macros in two rows of four, recovery     59%
+                                           control, squash registers at the south edge
+E, completion     x 120 to 160, y 0 to 54  Completion registers, scoreboard, commit, store-commit   65%
+                                           registers under the notch edge
+================= ======================== ======================================================== ========
+
+The densities are estimates from the size derivation below, with the macros
+counted at their own area and the buffers spread in proportion to cell area.
+Regions B and E are above the 52% average and C far below it, so the first
+placed run must report the density per region.
+
+Macros stay in N or MY orientation, so their M4 pins leave horizontally.
+Each pair in a row faces a shared channel of at least 8 um for hold buffers.
+A row of four snapshot macros needs 4 x 8.36 + 2 x 8 = 49.4 um of the 80 um
+of region B. A row of four record macros needs 4 x 6.08 + 2 x 8 = 40.3 um,
+48.3 um with halos, in the 48 um of region D.
+
+======================== ============================== =====
+Pins                     Edge                           Count
+======================== ============================== =====
+``dec_*``                West                           ~430
+``clk``, ``rst_n``       West, at the rename corner     2
+``ren_*``                South, west half               ~320
+``sq_*``                 South, east half               ~115
+``cmp_*``                East edge of the lower leg     ~130
+``stc_*``                Inner edge of the notch        ~36
+``apb_*``                North edge of the left leg     ~83
+``scan_*``               North edge of the left leg     35
+======================== ============================== =====
+
+The power grid has M1 and M2 rails, M5 and M6 straps, sparse narrow M7
+straps and M8 and M9 straps. M6 and M8 are both horizontal, so the M7 straps
+are what connect the lower mesh to the upper one. The M9 straps are also the
+block's supply pins. Signals use M1 to M7. The clock enters at the rename
+corner, the macro clock pins hang on the register tree, and the tree aims at
+30 ps of skew. The static IR drop limit is 2% per rail, with 2 mW assumed
+per macro.
+
+Size
+----
+
+The cell counts per unit are the planned estimates. Areas use the kit's
+``SDFHx1`` (1.35 x 0.27 um, 0.365 um²) for every flop and an assumed average
+of 0.10 um² for the other cells, so every area here is an estimate until the
+first synthesis.
+
+=================================== ======= ======== =============
+Part                                Flops   Cells    Area (um²)
+=================================== ======= ======== =============
+Map table with 12 reads and restore 512     9,000    1,035
+Free list                           1,536   8,000    1,206
+Scoreboard with six ports           900     8,000    1,038
+Checkpoint control                  1,100   3,000    591
+Rename and op-store pipeline        1,500   6,000    997
+Commit, recovery, walk-back         300     4,000    479
+APB, crossings, counters            600     2,500    409
+Buffers, clock tree, hold repair            6,000    600
+Standard cells                      6,448   46,500   6,355
+8 snapshot macros                                    1,873
+8 record and PC macros                               817
+Total                                                9,045
+=================================== ======= ======== =============
+
+At 52% utilization the L must cover 9,045 / 0.52 = 17,395 um². An L whose
+notch takes half the width and two thirds of the height covers 2/3 of its
+box, so the box side is sqrt(1.5 x 17,395) = 161.5 um. The planned 160 um box
+covers 17,120 um² and gives 52.8%, which is inside the error of the assumed
+cell area. The floorplan stage computes the side again from the synthesized
+area with the same formula. If it comes out above 160 um, region E and the
+notch grow east and the other regions stay.
+
+Timing budgets
+--------------
+
+The core period is 1,176 ps. The budget inside the block is the period minus
+the external delay and the 35 ps setup uncertainty. Every port is driven by
+``BUFx2_ASAP7_75t_L`` and loaded with 10 fF, and minimum port delays are 0.
+
+=================================== ============ ============== ====================================
+Interface                           External     Inside block   Path inside the block
+=================================== ============ ============== ====================================
+``dec_*`` in                        470 ps       671 ps         Port to D and skid registers
+``dec_ready``, ``dec_flush*`` out   470 ps       671 ps         Flop to west pins
+``ren_*`` out                       530 ps       611 ps         O register to south pins
+``ren_ready`` in                    530 ps       611 ps         Port to O enable and R stall only
+``sq_*`` out                        620 ps       521 ps         Six squash copies at the south edge
+``cmp_*`` in                        620 ps       521 ps         Port to capture registers in region E
+``stc_*`` out                       470 ps       671 ps         Registers under the notch edge
+``rst_n`` in                        470 ps       671 ps         Port to the first reset flop
+``apb_*``                           4 ns         5,965 ps       On ``apb_pclk``
+Any port in ``shift``               4 ns         5,965 ps       On the 10 ns shift clocks
+=================================== ============ ============== ====================================
+
+Paths through the APB crossing carry a maximum delay of one core period
+instead of a false path. The synchronizer decides when the request is seen,
+and the bound keeps the data that travels with it stable by then.
+
+Hazards
+-------
+
+============================================== ===============================================================
+Hazard                                         How the design avoids it
+============================================== ===============================================================
+Commit frees a tag from a record that is not   Commit decides from the scoreboard alone and reads the records
+written yet                                    at the commit-pointer register. A record is written two edges
+                                               after its rename cycle and read at least four cycles after it
+Wrong-path ops commit in cycle 2 of a          The window is cut at the same edge that marks the branch done
+mispredict
+Decode follows a mispredict that the block     Decode flushes only on ``dec_flush``, which carries the
+did not take                                   accepted squash number
+Late report of a squashed op marks a new op    Reports are filtered against the window. The first new number is
+                                               allocated at edge 6, and a report in cycle 3 is filtered in
+                                               cycle 4
+Exception restore reads a snapshot at the      Rename is held from edge 1. The last group leaves R at edge 1,
+edge it is written                             is written at edge 2 and the first read is at edge 3
+Rename during the walk hands out walked tags   ``dec_ready`` stays low until the last walk step
+``ren_ready`` to ``dec_ready`` in one cycle    Skid entry, ``dec_ready`` from a flop
+(141 ps)
+Two branches share one checkpoint              The group is split at the second branch
+Four-tag head flops stale after a restore      The head flops refill in the cycle after the restore. The first
+                                               new group is renamed one cycle later
+A released checkpoint is overwritten while a   Checkpoints are released only at commit or squash of their
+recovery reads it                              branch, and a recovery reads only a live one
+Core reset cuts an APB handshake               The core-side end of the crossing is reset by the APB reset
+Read and write of one macro word at one edge   Never issued (records written two edges after rename and read
+                                               at commit or during a held walk)
+============================================== ===============================================================
+
+Reference model
+---------------
+
+The cycle-level reference model is ``model/hebe_rcu_model.py`` (Python 3.11,
+no other packages). You create a ``HebeRcuModel`` and call ``step`` once per
+cycle with a dictionary of input ports. It returns the outputs of that
+cycle, which come from flops and so do not depend on the inputs given.
+``outputs`` returns them without a clock edge. Buses are packed integers in
+the lane order of the Hebe-RCU interface. Fields under a low enable or valid bit
+are driven as zero. The APB handshake is not modelled. ``read_register``
+and ``write_register`` act on the core-side registers between two steps.
+
+``python3 tests/test_model.py`` runs the model against hand-worked cases and
+a random run and exits non-zero on a failure. Its ``--help`` explains how to
+run the same cases on a copy of the model with one rule broken.
