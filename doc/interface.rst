@@ -189,7 +189,8 @@ The map table then maps each destination to its new tag, and the youngest
 lane wins when two lanes write one register. A lane without ``dec_dst_en``
 still gets a sequence number, and its ``ren_dst_tag`` is undefined.
 
-After reset the map table maps register *r* to tag *r*, and the free list
+After reset the allocation and commit pointers are 0, the map table maps
+register *r* to tag *r*, and the free list
 holds tags 64 to 255 in that order, 64 at the head. Freed tags join the
 tail in commit order (older op first). So the tags handed out are fully
 determined by the op stream.
@@ -340,6 +341,7 @@ Mispredict and exception in one cycle                     The exception is taken
 Two mispredicts in one cycle                              The older is taken, the younger dropped
 Mispredict of an op older than one being recovered        New recovery from the older branch
 Mispredict during an exception walk                       Dropped
+Exception seen during a mispredict recovery               Taken; its squash follows the mispredict's
 Macro read and write of one word at one edge              Never issued by the block. The memory models
                                                           return the old word
 Group presented while ``dec_ready`` is low                Not taken. After ``dec_flush`` decode presents
@@ -370,7 +372,7 @@ Offset      Name          Access Fields
                                  [22:16] live checkpoints
 ``0x010``   ``FREE``      RO     [8:0] free tags
 ``0x014``   ``COMMITS``   RW     Committed ops. A write sets the count
-``0x018``   ``RENAMES``   RW     Renamed ops. A write sets the count
+``0x018``   ``RENAMES``   RW     Ops that leave on ``ren_*``. A write sets the count
 ``0x01C``   ``MISPRED``   RW     Mispredict recoveries started. A write sets the count
 ``0x020``   ``EXCEPT``    RW     Exceptions taken. A write sets the count
 ``0x024``   ``STALE``     RW     Completion reports dropped. A write sets the count

@@ -59,6 +59,7 @@ module rcu_apb (
   logic        error_apb;
 
   // Core side
+  logic        presetn_apb;
   logic        presetn_core;
   logic        crossing_reset;
   logic        request_core;
@@ -141,11 +142,17 @@ module rcu_apb (
   assign apb_prdata  = apb_presetn ? read_data_apb : '0;
   assign apb_pslverr = error_apb && apb_presetn;
 
+  // Register apb_presetn on its own clock before it crosses, so the port
+  // keeps its APB budget and the crossing starts at a flop.
+  always_ff @(posedge apb_pclk) begin
+    presetn_apb <= apb_presetn;
+  end
+
   // Core-side reset from apb_presetn
   rcu_sync u_presetn_sync (
     .clk      (clk),
     .reset    (1'b0),
-    .async_in (apb_presetn),
+    .async_in (presetn_apb),
     .sync_out (presetn_core)
   );
 
