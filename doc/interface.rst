@@ -102,16 +102,16 @@ field of a lane whose enable or valid bit is low is undefined.
 Squash and trap report (south edge, east half)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================== ===== ===== =====================================================
-Port                 Dir   Width Description
-==================== ===== ===== =====================================================
-``sq_valid``         out   6     Squash, one bit per queue (four main, two bypass)
-``sq_seq_q0`` .. ``sq_seq_q5`` out 8 each First squashed sequence number, one copy per queue
-``sq_trap_valid``    out   1     Trap report (one-cycle pulse)
-``sq_trap_cause``    out   5     Exception cause of the faulting op
-``sq_trap_seq``      out   8     Sequence number of the faulting op
-``sq_trap_pc``       out   46    Program counter of the faulting op
-==================== ===== ===== =====================================================
+================================== ===== ======= =====================================================
+Port                               Dir   Width   Description
+================================== ===== ======= =====================================================
+``sq_valid``                       out   6       Squash, one bit per queue (four main, two bypass)
+``sq_seq_q0`` to ``sq_seq_q5``     out   8 each  First squashed sequence number, one copy per queue
+``sq_trap_valid``                  out   1       Trap report (one-cycle pulse)
+``sq_trap_cause``                  out   5       Exception cause of the faulting op
+``sq_trap_seq``                    out   8       Sequence number of the faulting op
+``sq_trap_pc``                     out   46      Program counter of the faulting op
+================================== ===== ======= =====================================================
 
 A squash is a one-cycle pulse on all six bits of ``sq_valid`` together,
 with the same number on all six ``sq_seq_q*``. The queues must remove every
