@@ -1,0 +1,67 @@
+# Hebe-RCU build
+
+include flow/config.mk
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export DESIGN SYNTH_DIR RTL_FILES SYNTH_LIBS MACRO_LIBS DONT_USE_CELLS TIE_HIGH TIE_LOW
+export SYNTH_BUFFER SYNTH_CLOCK_PS SYNTH_ABC_SCRIPT SYNTH_ABC_LOAD_FF
+export TMPDIR = /tmp
+
+.PHONY: platform synth sta-synth early check-withdrawn test
+
+# Platform
+platform: $(PLATFORM_DIR)/platform.done
+
+$(PLATFORM_DIR)/platform.done: flow/platform.py
+	$(PYTHON) flow/platform.py $(KIT_DIR) $(PLATFORM_DIR)
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(PLATFORM_DIR)/platform.done flow/synth.tcl flow/config.mk design.json $(RTL_FILES)
+	@mkdir -p $(SYNTH_DIR)
+	yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl || { grep -m20 -i "error" $(SYNTH_DIR)/synth.log; exit 1; }
+
+# Synthesized netlist timing
+# Each mode is read at the slow corner. A name that matches nothing or an unconstrained endpoint fails.
+sta-synth: $(SYNTH_NETLIST)
+	@for mode in func shift; do \
+	  log=$(SYNTH_DIR)/$$mode.timing.log; \
+	  echo "sta-synth: $$mode at $(SETUP_CORNER)"; \
+	  MODE=$$mode SDC=constraints/$$mode.sdc NETLIST=$< LIBS="$(LIB_$(SETUP_CORNER))" \
+	    REPORT=$(SYNTH_DIR)/$$mode.timing.rpt sta -no_init -no_splash -exit flow/synth_timing.tcl >$$log 2>&1; \
+	  status=$$?; \
+	  grep -v "^  " $$log; \
+	  if grep -q "not found" $$log; then echo "sta-synth: FAIL, $$mode names objects that do not exist"; exit 1; fi; \
+	  if [ $$status -ne 0 ]; then echo "sta-synth: FAIL, $$mode is not fully constrained"; exit 1; fi; \
+	done
+
+# Constraints against the locked limits
+early: $(SYNTH_NETLIST)
+	signoff run signoff/$(DESIGN).toml --early $(SYNTH_NETLIST)
+
+# Withdrawn macro
+# Synthesis and linking of a design that uses fakeram7_64x256 must both stop with an error naming it.
+WITHDRAWN_DIR = $(SYNTH_DIR)/withdrawn
+
+check-withdrawn: $(PLATFORM_DIR)/platform.done
+	@mkdir -p $(WITHDRAWN_DIR)
+	@echo "check-withdrawn: synthesizing tests/cases/withdrawn_macro.v"
+	@if DESIGN=withdrawn_macro RTL_FILES=tests/cases/withdrawn_macro.v SYNTH_DIR=$(WITHDRAWN_DIR) \
+	    yosys -q -l $(WITHDRAWN_DIR)/synth.log -c flow/synth.tcl >/dev/null 2>&1; then \
+	  echo "check-withdrawn: FAIL, synthesis accepted the macro"; exit 1; fi
+	@grep -m1 "error: .*fakeram7_64x256" $(WITHDRAWN_DIR)/synth.log || { echo "check-withdrawn: FAIL, no synthesis error names the macro"; exit 1; }
+	@echo "check-withdrawn: linking tests/cases/withdrawn_macro.v"
+	@printf '%s\n' "read_lef $(TECH_LEF)" $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),"read_lef $(lef)") \
+	  $(foreach lib,$(LIB_SS),"read_liberty $(lib)") \
+	  "read_verilog tests/cases/withdrawn_macro.v" "link_design withdrawn_macro" \
+	  | openroad -no_init -no_splash -exit >$(WITHDRAWN_DIR)/link.log 2>&1 || true
+	@grep -m1 "ERROR.*fakeram7_64x256" $(WITHDRAWN_DIR)/link.log || { echo "check-withdrawn: FAIL, linking accepted the macro"; exit 1; }
+	@echo "check-withdrawn: PASS"
+
+# Continuous integration
+# The back-end makefile adds its own checks as further prerequisites.
+test: check-withdrawn early
+
+-include flow/backend.mk
