@@ -471,7 +471,6 @@ module hebe_rcu_tb;
   int           worst_walk;
 
   // APB side
-  int           apb_reset_age;
   bit           apb_checks_on;
 
   // Next inputs, computed each cycle
@@ -1230,17 +1229,14 @@ module hebe_rcu_tb;
 
   always @(posedge apb_pclk) begin
     if (!apb_presetn) begin
-      apb_reset_age++;
-      if (apb_reset_age >= 2) begin
-        apb_checks_on = 1'b1;
-        if (apb_pready) fail("apb_pready high during APB reset");
-      end
-    end else begin
-      apb_reset_age = 0;
-    end
-    if (apb_checks_on && apb_presetn && apb_prdata != 0 &&
-        !(apb_psel && apb_penable && apb_pready && !apb_pwrite && !apb_pslverr))
+      apb_checks_on = 1'b1;
+      if (apb_pready) fail("apb_pready high during APB reset");
+      if (apb_pslverr) fail("apb_pslverr high during APB reset");
+      if (apb_prdata != 0) fail($sformatf("apb_prdata %h during APB reset", apb_prdata));
+    end else if (apb_checks_on && apb_prdata != 0 &&
+                 !(apb_psel && apb_penable && apb_pready && !apb_pwrite && !apb_pslverr)) begin
       fail($sformatf("apb_prdata %h outside the end of a read", apb_prdata));
+    end
   end
 
   // ------------------------------------------------------------------
@@ -1816,12 +1812,103 @@ module hebe_rcu_tb;
     release_all(2);
   endtask
 
+  // Read every map entry through the source tags
+  task automatic read_whole_map();
+    group_t g;
+    for (int k = 0; k < 8; k++) begin
+      g = plain_group(4'hf);
+      for (int l = 0; l < 4; l++) g = group_maker::set_lane(g, l, 1'b0, 0, 8 * k + 2 * l, 8 * k + 2 * l + 1, 1'b0, 1'b0);
+      send(g);
+    end
+    wait_taken();
+  endtask
+
+  // Fault on scoreboard entry index, reported before the older ops complete.
+  // The cause then has to sit in the entry until the op reaches the commit pointer.
+  task automatic early_fault(input logic [6:0] index);
+    group_t     g;
+    logic [7:0] base;
+    logic [7:0] fault;
+    int         older;
+    int         at;
+    int         count_before;
+    quiesce();
+
+    // Keep at least eight older ops ahead of the fault
+    if (7'(index - alloc_ptr[6:0]) < 7'd8) begin
+      send(plain_group(4'hf));
+      send(plain_group(4'hf));
+      wait_taken();
+      quiesce();
+    end
+
+    // Rename up to the fault, with a branch that commits before it
+    base = alloc_ptr;
+    older = int'(7'(index - base[6:0]));
+    fault = base + 8'(older);
+    g = plain_group(4'hf);
+    g = group_maker::set_lane(g, 0, 1'b1, 24, 25, 26, 1'b1, 1'b0);
+    send(g);
+    for (int k = 1; k <= older / 4; k++) send(plain_group(4'hf));
+    wait_taken();
+    $display("  fault at seq %0d behind %0d older ops", fault, older);
+
+    // Report the fault first and the older ops from three cycles later
+    at = cycle + 2;
+    count_before = total_exceptions;
+    report_at(fault, at, 1'b1, 1'b0, -1);
+    queue_cause[fault] = 5'($urandom_range(31, 1));
+    for (int k = 0; k < older; k++) report_at(base + 8'(k), at + 3 + k / 4, 1'b0, 1'b0, -1);
+    for (logic [7:0] s = fault + 8'd1; s != alloc_ptr; s++) report_at(s, at + 1, 1'b0, 1'b0, -1);
+    cycles(older / 4 + 16);
+    if (total_exceptions != count_before + 1) fail("exception not taken");
+    wait_ready();
+    read_whole_map();
+    release_all(2);
+  endtask
+
+  // Fault on the oldest op, then commit four destinations, 48 times over.
+  // Each walk leaves the free-list head on the tail, and the tail steps through
+  // all 192 slots, which puts every slot first in line after some walk.
+  task automatic tail_sweep();
+    logic [7:0] base;
+    int         count_before;
+    int         waited;
+    quiesce();
+    for (int k = 0; k < FREE_SLOTS / 4; k++) begin
+      base = alloc_ptr;
+      send(plain_group(4'hf));
+      wait_taken();
+      count_before = total_exceptions;
+      report_at(base, cycle + 1, 1'b1, 1'b0, -1);
+      for (int l = 1; l < 4; l++) report_at(base + 8'(l), cycle + 1, 1'b0, 1'b0, -1);
+
+      // Wait for the walk to end
+      waited = 0;
+      while (total_exceptions == count_before && waited < 50) begin
+        @(tick);
+        waited++;
+      end
+      if (total_exceptions == count_before) fail("exception at the commit pointer not taken");
+      wait_ready();
+
+      // Rename from the restored head and commit
+      base = alloc_ptr;
+      send(plain_group(4'hf));
+      wait_taken();
+      for (int l = 0; l < 4; l++) report_at(base + 8'(l), cycle + 1, 1'b0, 1'b0, -1);
+    end
+    drain();
+  endtask
+
   task automatic test_exception();
     group_t     g;
     logic [7:0] base;
     logic [7:0] fault;
     int         at;
     int         count_before;
+    logic [6:0] early_fault_entries [3];
+    early_fault_entries = '{7'd29, 7'($urandom), 7'd29};
 
     // Exception restore could read a macro word on the edge it was written:
     // detection while the group with the nearest younger checkpoint is renamed
@@ -1913,6 +2000,16 @@ module hebe_rcu_tb;
     cycles(20);
     if (total_squashes != count_before) fail("mispredict taken in the exception's detection cycle");
     release_all(2);
+
+    // Causes held while older ops complete, entry 29 among them
+    foreach (early_fault_entries[k]) begin
+      $display("exception: fault on entry %0d reported before the older ops", early_fault_entries[k]);
+      early_fault(early_fault_entries[k]);
+    end
+
+    // Free-list slots handed out straight after a walk
+    $display("exception: fault at the commit pointer with the tail at every free-list slot");
+    tail_sweep();
 
     // Random faults in a stream
     $display("exception: random faults in a stream");
@@ -2550,7 +2647,6 @@ module hebe_rcu_tb;
     worst_walk = 0;
     last_squash_report = -1;
     first_ren_after_squash = -1;
-    apb_reset_age = 0;
     apb_checks_on = 1'b0;
     apb_request = 1'b0;
     apb_request_check = 0;
