@@ -77,3 +77,11 @@ set_input_delay {*}$core -max 470 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$apb -max 470 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+
+# Scan enable in the flow
+# With scan_en free, its setup paths would be timed at the core period, but it only ever
+# changes between shift and capture at the 10 ns test clock. Bound them at the shift
+# mode's budget instead, so repair buffers its fan-out for slew, not for speed.
+if {[info exists ::scan_en_free] && $::scan_en_free} {
+  set_max_delay 6000 -from [get_ports scan_en]
+}

@@ -8,7 +8,8 @@ PYTHON ?= python3
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR = $(BUILD_DIR)/platform/asap7
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-ASAP7_USE_VT = LVT RVT SLVT
+# The specification names LVT and SLVT, with at most 28% SLVT cells.
+ASAP7_USE_VT = LVT SLVT
 CELL_LEFS = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
 MACROS = fakeregfile_64x64 fakeregfile_32x46
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

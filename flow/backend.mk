@@ -1,0 +1,141 @@
+# Hebe-RCU back end through placement
+
+THREADS ?= 8
+OPENROAD ?= openroad
+PNR_DIR ?= build/pnr
+PLATFORM_DIR ?= build/platform/asap7
+SYNTH_NETLIST ?= build/synth/hebe_rcu.synth.v
+FUNC_SDC ?= constraints/func.sdc
+ASAP7_USE_VT ?= LVT RVT SLVT
+
+# Libraries
+VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
+TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS ?= $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+MACRO_LEFS ?= $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+LIB_SS ?= $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+PNR_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+PNR_LIBS = $(LIB_SS)
+PLACE_SITE ?= asap7sc7p5t
+TAP_CELL ?= TAPCELL_ASAP7_75t_$(firstword $(VT_TAGS))
+BUFFER_CELL ?= BUFx2_ASAP7_75t_$(firstword $(VT_TAGS))
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+FLOORPLAN_UTILIZATION ?= 0.52
+FLOORPLAN_UTILIZATION_RANGE ?= 0.50 0.60
+PLACE_UTILIZATION_MAX ?= 0.65
+CORE_MARGIN ?= 1.08
+MACRO_HALO ?= 1.08
+MACRO_CHANNEL ?= 9.0
+MACRO_CHANNEL_MIN ?= 8.0
+CHANNEL_DENSITY ?= 50
+
+# Pins and routing layers
+PIN_LAYER_VERTICAL_EDGE ?= M4
+PIN_LAYER_HORIZONTAL_EDGE ?= M5
+MIN_ROUTING_LAYER ?= M2
+MAX_ROUTING_LAYER ?= M7
+
+# Placement and scan
+PLACE_DENSITY ?= 0.62
+SCAN_CHAINS_CORE ?= 16
+SCAN_ENABLE_BUFFER ?= BUFx4f_ASAP7_75t_$(firstword $(VT_TAGS))
+SYNC_PATTERN ?= *_sync.first_stage*
+
+# Settings that each stage depends on
+FLOORPLAN_SETTINGS := PLATFORM_DIR SYNTH_NETLIST ASAP7_USE_VT PLACE_SITE FLOORPLAN_UTILIZATION \
+  CORE_MARGIN MACRO_HALO MACRO_CHANNEL MACRO_CHANNEL_MIN CHANNEL_DENSITY PIN_LAYER_VERTICAL_EDGE \
+  PIN_LAYER_HORIZONTAL_EDGE
+PDN_SETTINGS := TAP_CELL MACRO_HALO
+PLACE_SETTINGS := FUNC_SDC BUFFER_CELL DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
+  SCAN_CHAINS_CORE SCAN_ENABLE_BUFFER SYNC_PATTERN
+CHECK_SETTINGS := FLOORPLAN_UTILIZATION_RANGE PLACE_UTILIZATION_MAX
+PNR_SETTINGS := THREADS $(sort $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CHECK_SETTINGS))
+PNR_ENV = PYTHONDONTWRITEBYTECODE=1 PNR_DIR='$(PNR_DIR)' PNR_LEFS='$(strip $(PNR_LEFS))' PNR_LIBS='$(strip $(PNR_LIBS))' \
+  $(foreach var,$(PNR_SETTINGS),$(var)='$(strip $($(var)))')
+OPENROAD_RUN = $(PNR_ENV) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
+OPENROAD_PYTHON = $(PNR_ENV) $(OPENROAD) -threads $(THREADS) -no_splash -exit -python
+
+# Run one step with its log and elapsed time
+define pnr_step
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(PNR_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$elapsed s" >> $(PNR_DIR)/logs/times.txt; \
+	grep -E '^(Floorplan|Macro|Pins|Scan|Check|Timing|Region|Utilization|\[ERROR)' $(PNR_DIR)/logs/$(1).log || true; \
+	if [ $$status -ne 0 ]; then echo "$(1) failed after $$elapsed s, see $(PNR_DIR)/logs/$(1).log"; exit $$status; fi; \
+	echo "$(1) done in $$elapsed s"
+endef
+
+# Write a content stamp, touched only when the inputs or settings change
+define pnr_stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(1); $(foreach var,$(2),echo '$(var)=$(strip $($(var)))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: floorplan pdn place check_floorplan check_floorplan_bad clean_pnr pnr_force
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/reports/3_place_timing.rpt
+
+# Floorplan: box, macros, pins
+$(PNR_DIR)/1_floorplan.md5: $(SYNTH_NETLIST) pnr_force
+	$(call pnr_stamp,$(SYNTH_NETLIST) $(PNR_LEFS) flow/floorplan.tcl flow/floorplan.py flow/pins.py,$(FLOORPLAN_SETTINGS))
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.md5
+	@rm -f $(PNR_DIR)/logs/times.txt
+	$(call pnr_step,1_1_init,$(OPENROAD_RUN) flow/floorplan.tcl)
+	$(call pnr_step,1_2_macros,$(OPENROAD_PYTHON) flow/floorplan.py $(PNR_DIR)/1_1_init.odb $(PNR_DIR)/1_2_macros.odb)
+	$(call pnr_step,1_3_pins,$(OPENROAD_PYTHON) flow/pins.py $(PNR_DIR)/1_2_macros.odb $@)
+
+# Power grid: taps, grid, supply check
+$(PNR_DIR)/2_pdn.md5: $(PNR_DIR)/1_floorplan.odb pnr_force
+	$(call pnr_stamp,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl,$(PDN_SETTINGS))
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.md5
+	$(call pnr_step,2_pdn,$(OPENROAD_RUN) flow/pdn.tcl)
+
+# Placement: scan swap, global placement, stitching, repair, legalization
+$(PNR_DIR)/3_place.md5: $(PNR_DIR)/2_pdn.odb pnr_force
+	$(call pnr_stamp,$(PNR_DIR)/2_pdn.odb $(PNR_LIBS) $(FUNC_SDC) flow/scan_swap.py flow/place.tcl,$(PLACE_SETTINGS))
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.md5
+	$(call pnr_step,3_1_scan_swap,$(OPENROAD_PYTHON) flow/scan_swap.py swap $(PNR_DIR)/2_pdn.odb $(PNR_DIR)/3_1_scan_swap.odb)
+	$(call pnr_step,3_2_global,PLACE_STEP=global $(OPENROAD_RUN) flow/place.tcl)
+	$(call pnr_step,3_3_scan_stitch,$(OPENROAD_PYTHON) flow/scan_swap.py stitch $(PNR_DIR)/3_2_global.odb $(PNR_DIR)/3_3_scan_stitch.odb)
+	$(call pnr_step,3_4_detail,PLACE_STEP=detail $(OPENROAD_RUN) flow/place.tcl)
+
+$(PNR_DIR)/reports/3_place_timing.rpt: $(PNR_DIR)/3_place.odb flow/report_timing.tcl
+	$(call pnr_step,3_5_report,$(OPENROAD_RUN) flow/report_timing.tcl)
+
+# Floorplan check for CI
+CHECK_FLOORPLAN = $(PNR_ENV) $(OPENROAD) -threads $(THREADS) -no_splash -exit -python scripts/check_floorplan.py
+
+check_floorplan: $(PNR_DIR)/3_place.odb
+	@echo "== check_floorplan"
+	@mkdir -p $(PNR_DIR)/reports
+	@$(CHECK_FLOORPLAN) $(PNR_DIR)/3_place.odb > $(PNR_DIR)/reports/check_floorplan.rpt 2>&1; status=$$?; \
+	grep -v -E '^\[(WARNING|INFO) ORD' $(PNR_DIR)/reports/check_floorplan.rpt; exit $$status
+
+# Show that the check fails on a moved macro
+check_floorplan_bad: $(PNR_DIR)/3_place.odb
+	@echo "== check_floorplan_bad"
+	@$(CHECK_FLOORPLAN) --perturb tests/cases/floorplan_macro_moved.json $(PNR_DIR)/3_place.odb \
+	  > $(PNR_DIR)/logs/check_floorplan_bad.log 2>&1; status=$$?; \
+	grep -E '^(Check|FAIL)' $(PNR_DIR)/logs/check_floorplan_bad.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL macro' $(PNR_DIR)/logs/check_floorplan_bad.log; then \
+	  echo "check_floorplan_bad: the check failed on the moved macro, as it must"; \
+	else \
+	  echo "check_floorplan_bad: the check did not fail on the moved macro (exit $$status)"; exit 1; \
+	fi
+
+clean_pnr:
+	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.md5 $(PNR_DIR)/place.png $(PNR_DIR)/logs $(PNR_DIR)/reports
+
+pnr_force:
