@@ -61,7 +61,27 @@ check-withdrawn: $(PLATFORM_DIR)/platform.done
 	@echo "check-withdrawn: PASS"
 
 # Continuous integration
-# The back-end makefile adds its own checks as further prerequisites.
-test: check-withdrawn early
+# The function checks and the flow run side by side under make -j2, on 4 and 8 cores.
+.PHONY: test-function test-model test-flow
+test: test-model test-function test-flow
+
+test-model:
+	@echo "test-model: reference model"
+	$(PYTHON) tests/test_model.py
+	@echo "test-model: a model with freed tags in the wrong order must fail"
+	@mkdir -p $(BUILD_DIR)
+	@if $(PYTHON) tests/test_model.py --mutate free-order >$(BUILD_DIR)/test_model_broken.log 2>&1; then \
+	  echo "test-model: FAIL, the broken model passed"; exit 1; fi
+	@echo "test-model: the broken model failed, as it must"
+
+test-function:
+	@echo "test-function: lock, design, bench and mutants"
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BUILD_DIR)/signoff/ci_function
+
+test-flow: check-withdrawn
+	$(MAKE) sta-synth
+	$(MAKE) place check_floorplan check_floorplan_bad
+	@echo "test-flow: early sign-off on the placed database"
+	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/3_place.odb -j 4 --out $(BUILD_DIR)/signoff/ci_early
 
 -include flow/backend.mk
