@@ -7,10 +7,9 @@ errors, budgets) and reported only faults shown with a concrete failing
 case. The plan was then fixed, and the specification carries every fix.
 
 The last column names the testbench run or the flow step that must show the
-fix. None of them has run yet, so the table says what will cover each
-finding, not that it passes. The reference model's own checks
-(``tests/test_model.py``) exercise the model's side of findings 1, 2, 5 and 9,
-but they say nothing about the RTL.
+fix. The reference model's own checks (``tests/test_model.py``) exercise the
+model's side of findings 1, 2, 5 and 9, but they say nothing about the RTL.
+The status of each finding is given after the table.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +130,69 @@ but they say nothing about the RTL.
 The bench runs ``apb_reset``, ``apb``, ``storm`` and ``random`` (seeds 1 and
 2) are not tied to a single finding.
 
+Status
+------
+
+The status below rests only on the recorded runs. A passing bench run shows
+the cases that the run drives, on the RTL, with the project's own macro
+models. No gate-level simulation has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 80
+
+   * - No.
+     - Status
+     - Evidence
+   * - 1
+     - Covering runs pass
+     - ``mispredict`` and ``workload`` pass in run R03.
+   * - 2
+     - Covering run passes
+     - ``mispredict`` passes in run R03.
+   * - 3
+     - Covering run passes
+     - ``mispredict`` passes in run R03.
+   * - 4
+     - Covering run passes
+     - ``exception`` passes in run R03.
+   * - 5
+     - Covering run passes
+     - ``exception`` passes in run R03.
+   * - 6
+     - Bench passes, placed timing open
+     - ``stalls`` passes in run R03. ``dec_ready`` is driven from a flop, so no
+       path runs from ``ren_ready`` to the ``dec_ready`` port. In the placed
+       timing of run R05 (SS, ideal clocks) the worst setup path of the block,
+       -48.7 ps, starts at ``ren_ready`` and runs through the rename fire logic
+       and its buffered fan-out into registers of the map table
+       (``u_map_table.map[285]``) and the decode register. It is inside the
+       placement bound of -59 ps but not closed.
+   * - 7
+     - Covering run passes
+     - The floorplan check of run R05 passes, with all 16 macros legal in their
+       regions and 9 um pin channels. Region D is 51.5 um wide after scaling.
+   * - 8
+     - Covering run passes
+     - ``core_reset`` passes in run R03.
+   * - 9
+     - Covering run passes
+     - ``protocol`` passes in run R03.
+   * - 10
+     - Covering run passes
+     - Placed density in run R05 is A 0.55, B 0.40, C 0.50, D 0.35 and E 0.50
+       (standard-cell area over the region area outside the macros). B is no
+       longer overfull and C no longer nearly empty.
+   * - 11
+     - Not run
+     - No hand-off LEF has been built.
+   * - 12
+     - Not run
+     - The grid of run R05 has the M7 straps and its supply connectivity check
+       passes, but the static IR drop has not been computed.
+
 After the review, the mispredict restore moved from edge 3 to edge 4, and the
 first correct-path group from edge 4 to edge 5. The spare cycle of the
 five-cycle bound now carries the checkpoint index to the snapshot macros.
-This change keeps both bounds, and it has not been reviewed again.
+Run R03 measured 4 cycles to the restore and 2 to the squash, inside the
+bound of 5, but the change itself has not been reviewed again.

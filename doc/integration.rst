@@ -2,11 +2,11 @@ Hebe-RCU integration notes
 ==========================
 
 ``hebe_rcu`` is delivered as one hard block for each core, placed between
-decode and the six issue queues. Its footprint is an L inside a 160 x 160 um
-box, and the northeast notch (x 80 to 160, y 54 to 160) is left free for the
-data TLB of the load-store unit. The ports and their cycle behaviour are
-defined in the Hebe-RCU interface, and the design in the Hebe-RCU
-specification.
+decode and the six issue queues. Its footprint is an L inside a
+171.72 x 171.72 um box (run R05), and the northeast notch (x 85.86 to
+171.72, y 57.24 to 171.72) is left free for the data TLB of the load-store
+unit. The ports and their cycle behaviour are defined in the Hebe-RCU
+interface, and the design in the Hebe-RCU specification.
 
 Hand-off views
 --------------
@@ -54,14 +54,15 @@ Ports                       Edge                       External delay
 ``ren_ready`` in            South, west half           530 ps
 ``sq_*`` out                South, east half           620 ps
 ``cmp_*`` in                East edge of the lower leg 620 ps
-``stc_*`` out               Inner edge of the notch    470 ps
+``stc_*`` out               Horizontal notch edge      470 ps
 ``rst_n`` in                West                       470 ps
 ``apb_*`` in and out        North edge of the left leg 4 ns on ``apb_pclk``
 ``scan_*``                  North edge of the left leg 4 ns in ``shift``
 =========================== ========================== =====================
 
-Use the pin order file when you place the pins of decode, the queues and
-the load-store unit, so that wires from neighbouring blocks do not cross.
+Pins are on M4 on the vertical edges and on M5 on the horizontal ones. Use
+the pin order file when you place the pins of decode, the queues and the
+load-store unit, so that wires from neighbouring blocks do not cross.
 
 Driving the block
 -----------------

@@ -11,8 +11,8 @@ restores the nearest younger checkpoint and walks the op records back to the
 faulting op.
 
 The block is one hardened level, ``hebe_rcu``, implemented flat in ASAP7 at
-850 MHz. It contains sixteen SRAM macros and about 48,000 standard cells as
-placed. The recovery scheme follows the tag-tracked machine of "Hal Reveals
+850 MHz. It contains sixteen SRAM macros and 64,135 standard cells as placed
+in run R05. The recovery scheme follows the tag-tracked machine of "Hal Reveals
 Multichip SPARC Processor" (Microprocessor Report, March 1995). Sequence
 numbers and the window between the commit and allocation pointers come from
 its section "Register Windows Complicate Renaming". The per-branch map
@@ -58,9 +58,10 @@ Module                             Function                                     
 A sequence number is an 8-bit value, a 7-bit index and a wrap bit. The
 ``WINDOW`` parameter sets the scoreboard depth and the used depth of each
 op-record bank. It is 128. One 32-word macro per bank covers a window of up
-to 128, so a larger window would break the sixteen-macro count. If the first
-synthesis lands far from 48,000 cells, the window is reduced toward 96 only
-when the count is high. Otherwise the size in this page is corrected.
+to 128, so a larger window would break the sixteen-macro count. The window
+test and the wrap bit work modulo a power of two, so 96 is not a legal
+window, and 64 is below the accepted range of 96 to 192. The window therefore
+stays at 128, and the size in this page is the measured one (see Size).
 
 Pipeline
 --------
@@ -263,72 +264,175 @@ any effect, while the core is in reset. A core reset alone therefore never
 repeats or half-completes an access. An APB reset alone leaves ``CTRL`` and
 all core state as they are.
 
+``apb_presetn`` is registered on ``apb_pclk`` before it enters its
+synchronizer. The port then keeps its 4 ns APB budget, and the crossing
+starts at a flop instead of at a port whose external delay alone exceeds
+the one-period crossing bound (run R04).
+
 Floorplan
 ---------
 
-The outline is an L inside a 160 x 160 um box. The northeast notch (x 80 to
-160, y 54 to 160) belongs to the data TLB of the load-store unit and holds
-no rows, grid or routing. If every stage carries the L polygon, the die is
-drawn as an L. Otherwise the die is the box with the notch blocked on every
-layer inside the flow only. In both cases the hand-off abstract is an L with
-the notch unobstructed, so the data TLB can be placed there and the
+The outline is an L. The northeast notch (x above *S*/2 and y above *S*/3,
+where *S* is the side of the bounding box) belongs to the data TLB of the
+load-store unit and holds no rows, power grid, pins or cells. Every stage of
+the flow carries the L polygon, so the die is drawn as an L and no blockage
+stands in for the notch. The hand-off abstract must also be an L with the
+notch unobstructed, so that the data TLB can be placed there and the
 store-commit pins reached from it.
 
-================= ======================== ======================================================== ========
-Region            Place (um)               Contents                                                 Density
-================= ======================== ======================================================== ========
-A, rename corner  x 0 to 72, y 0 to 54     D, skid, R and O registers, map table, dependency logic  46%
-B, checkpoint     x 0 to 80, y 54 to 132   8 snapshot macros in two rows of four, free list,        62%
-                                           checkpoint control
-C, control        x 0 to 80, y 132 to 160  APB, crossings, counters                                 20%
-D, op store       x 72 to 120, y 0 to 54   8 record and PC macros in two rows of four, recovery     59%
-                                           control, squash registers at the south edge
-E, completion     x 120 to 160, y 0 to 54  Completion registers, scoreboard, commit, store-commit   65%
-                                           registers under the notch edge
-================= ======================== ======================================================== ========
+Box size
+~~~~~~~~
 
-The densities are estimates from the size derivation below, with the macros
-counted at their own area and the buffers spread in proportion to cell area.
-Regions B and E are above the 52% average and C far below it, so the first
-placed run must report the density per region.
+The floorplan stage sizes the box from the synthesized netlist. The core is
+inset by a margin *m* = 1.08 um (four rows) on every edge, the notch edges
+included, so the core L covers (*S* - 2\ *m*)² - *S*\ ²/3. *S* moves in
+steps of 1.62 um, which puts *S*/2 on the 0.054 um site grid and *S*/3 on the
+0.27 um row grid. The stage takes the step whose utilization lies nearest to
+52%. With the netlist of run R02 this works out as follows.
+
+=========================================== ===============
+Quantity                                    Value
+=========================================== ===============
+Standard-cell area (R02 netlist)            7,216.3 um²
+Macro area (16 macros, LEF outlines)        2,689.8 um²
+Core L needed at 52%                        19,050 um²
+*S* = 171.72 um: core L, utilization        18,921 um², 52.4%
+*S* = 173.34 um: core L, utilization        19,287 um², 51.4%
+Chosen box                                  171.72 x 171.72 um
+=========================================== ===============
+
+The plan drew the regions, macro rows and pin spans on a 160 um box. The
+flow keeps those coordinates and scales them by *S*/160 = 1.073, so the
+regions keep their proportions when the box grows. The coordinates below are
+the scaled ones.
+
+Regions
+~~~~~~~
+
+================= =========================== ======================================================== ==========
+Region            Place (um, scaled)          Contents                                                 Placed
+                                                                                                       density
+================= =========================== ======================================================== ==========
+A, rename corner  x 0 to 77.3, y 0 to 58.0    D, skid, R and O registers, map table, dependency logic  0.55
+B, checkpoint     x 0 to 85.9, y 58.0 to      8 snapshot macros in two rows of four, free list,        0.40
+                  141.7                       checkpoint control
+C, control        x 0 to 85.9, y 141.7 to     APB, crossings, counters                                 0.50
+                  171.7
+D, op store       x 77.3 to 128.8, y 0 to     8 record and PC macros in two rows of four, recovery     0.35
+                  58.0                        control, squash registers at the south edge
+E, completion     x 128.8 to 171.7, y 0 to    Completion registers, scoreboard, commit, store-commit   0.50
+                  58.0                        registers under the notch edge
+================= =========================== ======================================================== ==========
+
+The placed density is the standard-cell area over the region area outside
+the macros, as the floorplan check reports it for run R05. The plan's
+estimate (with macros counted) had regions B and E above 60% and region C at
+20%. Note that the plan's 54 um edge is not exactly a third of 160 um, so
+regions D and E reach 0.72 um above the notch edge (y 57.24 um), where there
+are no rows.
+
+Macros
+~~~~~~
 
 Macros stay in N or MY orientation, so their M4 pins leave horizontally.
-Each pair in a row faces a shared channel of at least 8 um for hold buffers.
-A row of four snapshot macros needs 4 x 8.36 + 2 x 8 = 49.4 um of the 80 um
-of region B. A row of four record macros needs 4 x 6.08 + 2 x 8 = 40.3 um,
-48.3 um with halos, in the 48 um of region D.
+They are placed in pairs, an MY macro and an N macro with their pins facing
+a shared channel of 9 um (at least 8 um), and carry a 1.08 um halo. Origins
+snap to 0.054 um in x and 2.16 um in y. A row of four snapshot macros takes
+4 x 8.36 + 2 x 9 = 51.4 um of the 85.9 um of region B. A row of four
+record and PC macros takes 4 x 6.08 + 2 x 9 = 42.3 um, 46.6 um with the
+outer halos, of the 51.5 um of region D.
 
-======================== ============================== =====
-Pins                     Edge                           Count
-======================== ============================== =====
-``dec_*``                West                           ~430
-``clk``, ``rst_n``       West, at the rename corner     2
-``ren_*``                South, west half               ~320
-``sq_*``                 South, east half               ~115
-``cmp_*``                East edge of the lower leg     ~130
-``stc_*``                Inner edge of the notch        ~36
-``apb_*``                North edge of the left leg     ~83
-``scan_*``               North edge of the left leg     35
-======================== ============================== =====
+The channels are sized for about five hold buffers on each macro input. A
+channel beside two record macros (106 inputs each, 16.8 um high) holds
+9 x 16.8 x 0.5 = 75.6 um² of cells at half density, about 1,040
+``BUFx2`` (0.073 um²) or 4.9 per input. Beside two snapshot macros (144
+inputs each, 28 um high) the figure is 6.0 per input. During global
+placement a partial blockage holds each channel, between the halos, to 50%
+density. It is made soft before legalization, because the detailed placer
+treats a partial blockage as a full one and would empty the channel.
 
-The power grid has M1 and M2 rails, M5 and M6 straps, sparse narrow M7
-straps and M8 and M9 straps. M6 and M8 are both horizontal, so the M7 straps
-are what connect the lower mesh to the upper one. The M9 straps are also the
-block's supply pins. Signals use M1 to M7. The clock enters at the rename
-corner, the macro clock pins hang on the register tree, and the tree aims at
-30 ps of skew. The static IR drop limit is 2% per rail, with 2 mW assumed
-per macro.
+Pins
+~~~~
+
+Pins sit on M4 on the vertical edges and on M5 on the horizontal ones, with
+one free track between neighbours. The spans below are those of run R05.
+
+======================== ============================== ===== ============== =====
+Pins                     Edge                           Layer Span (um)      Count
+======================== ============================== ===== ============== =====
+``clk``, ``rst_n``       West, at the rename corner     M4    1.6 to 4.8     2
+``dec_*``                West                           M4    6.4 to 103.0   430
+``ren_*``                South, west half               M5    2.1 to 83.7    317
+``sq_*``                 South, east half               M5    88.0 to 169.6  114
+``cmp_*``                East edge of the lower leg     M4    2.1 to 55.8    132
+``stc_*``                Horizontal edge of the notch   M5    130.9 to 169.6 36
+``apb_*``, ``scan_*``    North edge of the left leg     M5    2.1 to 83.7    118
+======================== ============================== ===== ============== =====
+
+Power grid
+~~~~~~~~~~
+
+=========== ========== ========== =============================================
+Layer       Width (um) Pitch (um) Use
+=========== ========== ========== =============================================
+M1, M2      0.018      0.54       Rails on the cell rows
+M5          0.12       5.4        Straps, and 2.4 um pitch over each macro to
+                                  pick up its M4 supply pins
+M6          0.288      5.4        Straps
+M7          0.544      21.6       Sparse straps joining M6 to M8
+M8          1.6        21.6       Straps
+M9          1.6        21.6       Straps and the block's supply pins
+=========== ========== ========== =============================================
+
+M6 and M8 are both horizontal, so the M7 straps are what connect the lower
+mesh to the upper one. Tap cells are placed every 25 um in each row, with end
+caps at the row ends beside the outline and the macro halos. Signals are
+routed on M2 to M7. The clock enters at the rename corner, the macro clock
+pins hang on the register tree, and the tree aims at 30 ps of skew. The
+static IR drop limit is 2% per rail, with 2 mW assumed per macro. The IR
+drop of this grid has not been computed yet.
 
 Size
 ----
 
-The cell counts per unit are the planned estimates. Areas use the kit's
-``SDFHx1`` (1.35 x 0.27 um, 0.365 um²) for every flop and an assumed average
-of 0.10 um² for the other cells, so every area here is an estimate until the
-first synthesis.
+The netlist of run R02 and its placement in run R05 measure as follows.
+
+=================================== ============= ==================
+Item                                R02 (netlist) R05 (placed)
+=================================== ============= ==================
+Instances, macros included          64,249        69,133
+Standard cells                      64,233        64,135
+Flops                               6,350         6,350 (``SDFHx1``)
+Clock gates (``ICGx1``)             67
+Buffers                             6,729
+SLVT cells                          0             0
+Tap and boundary cells                            4,982
+Macros                              16            16
+Standard-cell area                  7,216 um²
+Macro area (LEF outlines)           2,690 um²     2,690 um²
+Utilization over the L                            52.4% at floorplan,
+                                                  56.1% placed
+=================================== ============= ==================
+
+The placed count differs from the synthesized one because placement adds
+port buffers and both adds and removes repair buffers, and the scan stitch
+replaces the buffers on ``scan_en`` with its own tree.
+
+The plan estimated 46,500 standard cells (about 48,000 as placed) and
+6,355 um² of standard-cell area, from the table below. The measured count is
+38% above the estimate and the area 14% above it. The window cannot shrink
+to bring the count down (see Units), so this page takes the measured size as
+the design's size. It stays well under the sign-off bar of 96,000 cells.
+
+The netlist is flat and gives no split by unit. Measured on an earlier RTL,
+the largest units were the map table (18.5k cells), the scoreboard (15.8k),
+the free list (10.8k) and the checkpoint control (6.8k).
+
+The plan's estimate used the kit's ``SDFHx1`` (0.365 um²) for every flop and
+an assumed 0.10 um² for every other cell.
 
 =================================== ======= ======== =============
-Part                                Flops   Cells    Area (um²)
+Part (plan's estimate)              Flops   Cells    Area (um²)
 =================================== ======= ======== =============
 Map table with 12 reads and restore 512     9,000    1,035
 Free list                           1,536   8,000    1,206
@@ -343,14 +447,6 @@ Standard cells                      6,448   46,500   6,355
 8 record and PC macros                               817
 Total                                                9,045
 =================================== ======= ======== =============
-
-At 52% utilization the L must cover 9,045 / 0.52 = 17,395 um². An L whose
-notch takes half the width and two thirds of the height covers 2/3 of its
-box, so the box side is sqrt(1.5 x 17,395) = 161.5 um. The planned 160 um box
-covers 17,120 um² and gives 52.8%, which is inside the error of the assumed
-cell area. The floorplan stage computes the side again from the synthesized
-area with the same formula. If it comes out above 160 um, region E and the
-notch grow east and the other regions stay.
 
 Timing budgets
 --------------
@@ -408,6 +504,66 @@ Core reset cuts an APB handshake               The core-side end of the crossing
 Read and write of one macro word at one edge   Never issued (records written two edges after rename and read
                                                at commit or during a held walk)
 ============================================== ===============================================================
+
+Implementation flow
+-------------------
+
+The flow runs under make from a clean checkout. You need the tools and the
+ASAP7 platform listed in the README. Every stage writes under ``build/``,
+which is not committed, and each OpenROAD step writes its log to
+``build/pnr/logs`` and its elapsed time to ``build/pnr/logs/times.txt``.
+
+========================= ===================================================== ===========================================
+Command                   Stage                                                 Saves
+========================= ===================================================== ===========================================
+``make platform``         Run-time copy of the ASAP7 views without              ``build/platform/asap7``
+                          ``fakeram7_64x256``
+``make synth``            Yosys: flops to ``DFFHQNx1``, logic to LVT with the   ``build/synth/hebe_rcu.synth.v``,
+                          ABC delay script at 1,176 ps                          ``synth.log``, ``hebe_rcu.stat.txt``
+``make sta-synth``        Netlist timing in ``func`` and ``shift`` at SS,       ``build/synth/func.timing.rpt``,
+                          ideal clocks and no wires                             ``shift.timing.rpt`` and their logs
+``make floorplan``        Box, L die and rows, macros, pins                     ``build/pnr/1_floorplan.odb``
+``make pdn``              Taps, end caps, power grid, supply check              ``build/pnr/2_pdn.odb``
+``make place``            Scan swap, timing-driven global placement, scan       ``build/pnr/3_place.odb``,
+                          stitch, port buffers, repair, legalization, timing    ``reports/3_place_timing.rpt``,
+                          report and picture                                    ``reports/scan_chains.txt``, ``place.png``
+``make check_floorplan``  Floorplan and scan targets on the placed design       ``build/pnr/reports/check_floorplan.rpt``
+========================= ===================================================== ===========================================
+
+Each back-end stage also keeps the databases of its steps
+(``1_1_init.odb`` to ``3_3_scan_stitch.odb``), so you can open the design
+between any two steps. The settings live in ``flow/config.mk`` and
+``flow/backend.mk``, grouped by stage, and you can override any of them on
+the make command line (``THREADS``, ``PLACE_DENSITY``).
+
+A back-end stage reruns only when the content of its inputs changes. Each
+one depends on a stamp file (``1_floorplan.md5``, ``2_pdn.md5``,
+``3_place.md5``) that holds the MD5 sums of its inputs (the previous
+database or the netlist, LEF, Liberty, SDC and scripts) and the values of the
+settings it reads. The stamp is rewritten only when that content differs, so
+a touched file, or a netlist synthesized again to the same bytes, does not
+rerun the stage. A rerun that produces the same database likewise leaves
+the later stages alone. Synthesis follows file times as usual. To force a
+stage, delete its stamp, or run ``make clean_pnr``.
+
+The flow reads the ``func`` constraints with ideal clocks
+(``::clock_tree_built`` at 0) until the clock tree is built. It also sets
+``::scan_en_free``, which stops ``func.sdc`` from holding ``scan_en`` at 0
+as sign-off does, so that repair also sees the shift paths and the clock
+gates' test pins. ``scan_en`` only changes between shift and capture at the 10 ns test
+clock, so with ``::scan_en_free`` set, ``func.sdc`` bounds every path from it
+at 6 ns, the shift mode's budget, and repair buffers its fan-out for slew
+only. The buffers that placement puts on ``scan_en`` are then removed by the
+scan stitch, which builds its own tree by location: the loads are sorted
+along a Hilbert curve, 32 per leaf buffer and 8 per buffer above
+(``BUFx4f``, 201, 26 and 4 buffers in run R05). The same step cuts the
+``clk`` flops into 16 chains and puts the ``apb_pclk`` flops into one, and no
+chain ends on the first stage of a synchronizer.
+
+OpenSTA passes no clock edge through an ``ICGx1`` whose test pin is held
+at 1, so in ``shift`` it leaves the registers behind the clock gates
+unclocked. ``make sta-synth`` therefore checks ``shift`` a second time with
+``scan_en`` free, and only that check must be clean.
 
 Reference model
 ---------------

@@ -1,0 +1,87 @@
+Hebe-RCU runs
+=============
+
+Every run that decided something has a record in this folder, failed runs
+included. Timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 10 ps
+hold uncertainty, and with ideal clocks until a clock tree is built. WNS,
+TNS and hold are the worst setup slack, the total negative setup slack and
+the worst hold slack of the ``func`` mode, in ps. A figure that rests on the
+typical-only SRAM Liberty is an estimate. "n/a" marks a stage that the run
+did not reach, and "not kept" a figure that was measured but has no log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 12 11 7 7 6 6 5 10 12 14
+
+   * - Run
+     - Date
+     - Commit or state
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+     - Outcome
+   * - `R01 <r01_first_synthesis.rst>`_
+     - 2026-12-19
+     - First RTL draft, before e91357a
+     - Synthesis
+     - not kept
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - 78,535
+     - not kept
+     - Too large. Free list banked, walk moved onto the rename write ports
+   * - `R02 <r02_synthesis.rst>`_
+     - 2026-12-20
+     - a896144
+     - Synthesis and netlist timing
+     - +171.9
+     - 0
+     - -17.0
+     - n/a
+     - n/a
+     - 64,249
+     - 7,216 um² cells, 2,690 um² macros
+     - Netlist adopted for placement
+   * - `R03 <r03_function_signoff.rst>`_
+     - 2026-12-20
+     - 82a31b8, then the testbench of 5868774
+     - Sign-off on RTL (lock, design, bench, coverage, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Bench 15 of 15, mutants 27 of 30 and 20 of 20 after new tests
+   * - `R04 <r04_first_placement.rst>`_
+     - 2026-12-20
+     - Flow before afdc0c9, netlist without the ``apb_presetn`` register
+     - Placement
+     - -2,879.1
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - not kept
+     - not kept
+     - Failed on ``apb_presetn`` and ``scan_en`` paths
+   * - `R05 <r05_placement.rst>`_
+     - 2026-12-20
+     - afdc0c9
+     - Placement, early sign-off
+     - -48.7
+     - -29,481
+     - +8.5
+     - n/a
+     - n/a
+     - 64,135 and 4,982 taps
+     - 56.1% of the 18,921 um² L
+     - Inside the placement bound of -59 ps, early sign-off passes
