@@ -485,7 +485,7 @@ module hebe_rcu_tb;
   logic [35:0]  next_cmp_ckpt;
 
   // ------------------------------------------------------------------
-  // Helpers
+  // Utility functions
 
   function automatic void fail(input string text);
     errors++;
@@ -1384,7 +1384,7 @@ module hebe_rcu_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Test helpers
+  // Test utilities
 
   task automatic cycles(input int count);
     repeat (count) @(tick);
