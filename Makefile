@@ -85,3 +85,46 @@ test-flow: check-withdrawn
 	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/3_place.odb -j 4 --out $(BUILD_DIR)/signoff/ci_early
 
 -include flow/backend.mk
+
+# Own checks
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
+OWN_CHECKS_DIR = $(BUILD_DIR)/own_checks
+
+# Scan shift through every chain of the placed netlist
+# The flush reads the placed database as it stands and never rebuilds it, so run make place first.
+SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --database $(PNR_DIR)/3_place.odb \
+  --chains $(PNR_DIR)/reports/scan_chains.txt --liberty-dir $(PLATFORM_DIR)/lib/NLDM
+BROKEN_CHAIN = 5
+
+scan-sim:
+	$(SCAN_SIM) --work $(OWN_CHECKS_DIR)/scan
+
+# Show that the flush fails on a cut chain
+scan-sim-bad:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@echo "scan-sim-bad: cutting chain $(BROKEN_CHAIN)"
+	@$(SCAN_SIM) --work $(OWN_CHECKS_DIR)/scan_bad --break-chain $(BROKEN_CHAIN) \
+	  > $(OWN_CHECKS_DIR)/scan_sim_bad.log 2>&1; status=$$?; \
+	grep -E 'cut at|FAIL' $(OWN_CHECKS_DIR)/scan_sim_bad.log; \
+	if [ $$status -eq 1 ] && grep -qE '^ +$(BROKEN_CHAIN) .* FAIL$$' $(OWN_CHECKS_DIR)/scan_sim_bad.log; then \
+	  echo "scan-sim-bad: the flush failed on the cut chain, as it must"; \
+	else \
+	  echo "scan-sim-bad: the flush did not fail on the cut chain (exit $$status)"; exit 1; \
+	fi
+
+# Four-state reset simulation of the RTL
+xcheck:
+	$(PYTHON) scripts/xcheck_sim.py --work $(OWN_CHECKS_DIR)/xcheck
+
+# Show that it fails when ren_valid has no reset
+xcheck-bad:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@echo "xcheck-bad: withholding the ren_valid reset"
+	@$(PYTHON) scripts/xcheck_sim.py --work $(OWN_CHECKS_DIR)/xcheck_bad --withhold-reset \
+	  > $(OWN_CHECKS_DIR)/xcheck_bad.log 2>&1; status=$$?; \
+	grep -E 'withheld|unknown at|FAIL' $(OWN_CHECKS_DIR)/xcheck_bad.log; \
+	if [ $$status -eq 1 ] && grep -qE '^ren_valid .* FAIL$$' $(OWN_CHECKS_DIR)/xcheck_bad.log; then \
+	  echo "xcheck-bad: the check failed on the withheld reset, as it must"; \
+	else \
+	  echo "xcheck-bad: the check did not fail on the withheld reset (exit $$status)"; exit 1; \
+	fi
