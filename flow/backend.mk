@@ -66,7 +66,7 @@ define pnr_step
 	$(2) > $(PNR_DIR)/logs/$(1).log 2>&1; status=$$?; \
 	elapsed=$$(( $$(date +%s) - start )); \
 	echo "$(1) $$elapsed s" >> $(PNR_DIR)/logs/times.txt; \
-	grep -E '^(Floorplan|Macro|Pins|Scan|Check|Timing|Region|Utilization|\[ERROR)' $(PNR_DIR)/logs/$(1).log || true; \
+	grep -E '^(Floorplan|Macro|Pins|Scan|Check|Timing|Region|Utilization|Clock|Routing|Antenna|Fill|GDS|\[ERROR)' $(PNR_DIR)/logs/$(1).log || true; \
 	if [ $$status -ne 0 ]; then echo "$(1) failed after $$elapsed s, see $(PNR_DIR)/logs/$(1).log"; exit $$status; fi; \
 	echo "$(1) done in $$elapsed s"
 endef
@@ -139,3 +139,61 @@ clean_pnr:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.md5 $(PNR_DIR)/place.png $(PNR_DIR)/logs $(PNR_DIR)/reports
 
 pnr_force:
+
+# Clock tree, routing and finishing
+
+CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_$(firstword $(VT_TAGS))
+CTS_BUFFERS ?= BUFx12f_ASAP7_75t_$(firstword $(VT_TAGS))
+HOLD_MARGIN ?= 5
+ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2
+# Decap cells placed after routing can break spacing to the wires, so only fillers go in.
+FILL_CELLS ?= $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+GDS_FILES ?= $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# The register files have one Liberty view, and OpenSTA keeps only the first
+# library of a name, so the fast corner reads renamed run-time copies.
+PNR_LIB_DIR = $(PNR_DIR)/lib
+MACRO_LIBS_FF = $(foreach macro,$(MACROS),$(PNR_LIB_DIR)/$(macro)_ff.lib)
+LIB_FF_CELLS = $(filter-out $(MACRO_LIBS),$(LIB_FF))
+PNR_LIBS_FF = $(LIB_FF_CELLS) $(MACRO_LIBS_FF)
+
+CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN
+ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT
+FINISH_SETTINGS := FILL_CELLS GDS_FILES
+LATE_SETTINGS := THREADS PLATFORM_DIR FUNC_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINISH_SETTINGS)
+LATE_ENV = $(PNR_ENV) PNR_LIBS_FF='$(strip $(PNR_LIBS_FF))' $(foreach var,$(LATE_SETTINGS),$(var)='$(strip $($(var)))')
+LATE_RUN = $(LATE_ENV) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
+
+.PHONY: cts route finish
+
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+finish: $(PNR_DIR)/6_final.odb
+
+$(PNR_LIB_DIR)/%_ff.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	sed -e '1s/^library *( *\([A-Za-z0-9_]*\) *)/library(\1_ff)/' $< > $@
+
+# Clock tree: macro clocks on the register tree, timing repair at both corners
+$(PNR_DIR)/4_cts.md5: $(PNR_DIR)/3_place.odb $(MACRO_LIBS_FF) pnr_force
+	$(call pnr_stamp,$(PNR_DIR)/3_place.odb $(PNR_LIBS) $(PNR_LIBS_FF) $(FUNC_SDC) flow/stage.tcl flow/cts.tcl,$(CTS_SETTINGS))
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.md5
+	$(call pnr_step,4_cts,$(LATE_RUN) flow/cts.tcl)
+
+# Routing: global route, antennas, detailed route
+$(PNR_DIR)/5_route.md5: $(PNR_DIR)/4_cts.odb pnr_force
+	$(call pnr_stamp,$(PNR_DIR)/4_cts.odb flow/stage.tcl flow/route.tcl,$(ROUTE_SETTINGS))
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.md5
+	$(call pnr_step,5_route,$(LATE_RUN) flow/route.tcl)
+
+# Finishing: fill, netlist, GDS and picture
+$(PNR_DIR)/6_final.md5: $(PNR_DIR)/5_route.odb pnr_force
+	$(call pnr_stamp,$(PNR_DIR)/5_route.odb flow/stage.tcl flow/finish.tcl flow/stream_gds.py,$(FINISH_SETTINGS))
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.md5
+	$(call pnr_step,6_1_fill,$(LATE_RUN) flow/finish.tcl)
+	$(call pnr_step,6_2_gds,$(PYTHON_EXE) flow/stream_gds.py $(PNR_DIR)/final.def $(PNR_DIR)/final.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PNR_LEFS) --gds $(GDS_FILES))

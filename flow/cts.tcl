@@ -1,0 +1,138 @@
+# Hebe-RCU clock tree
+
+set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] stage.tcl]
+read_design $::env(PNR_DIR)/3_place.odb
+read_constraints 0
+
+# Set the wire models
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on
+# M5 and above at about 19, so the clock wires take M5's values.
+set_wire_models
+set_wire_rc -clock -layer M5
+
+# Take the register files off the clock net
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers. They go back on a leaf of the register tree below.
+set block [ord::get_db_block]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {rclk wclk}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend macro_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock: [llength $macro_pins] register file clock pins taken off the tree"
+
+# Build the tree
+# The tree gets no non-default rule, because timing repair after a tree with
+# one can stop with ODB-0445.
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# Hang each register file on the nearest leaf buffer of its own clock
+# A leaf is a tree buffer that drives a register, found by walking down from
+# the net that the macro was on, so a gated branch is never chosen.
+proc leaf_buffers {net_name} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set nets [list [$block findNet $net_name]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![string match BUF* [$master getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      set drives_register 0
+      foreach load [$next getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] isPlaced] && [[[$load getInst] getMaster] isSequential]} {
+          set drives_register 1
+          break
+        }
+      }
+      if {$drives_register} {
+        lappend leaves $inst
+      }
+      lappend nets $next
+    }
+  }
+  return $leaves
+}
+
+set leaves_by_net [dict create]
+foreach entry $macro_pins {
+  lassign $entry iterm net_name
+  if {![dict exists $leaves_by_net $net_name]} {
+    dict set leaves_by_net $net_name [leaf_buffers $net_name]
+  }
+  set leaves [dict get $leaves_by_net $net_name]
+  if {[llength $leaves] == 0} {
+    utl::error FLW 10 "No leaf buffer of the tree on $net_name for [[$iterm getInst] getName]"
+  }
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[$best findITerm Y] getNet]
+}
+puts "Clock: [llength $macro_pins] register file clock pins hung on leaf buffers"
+
+# Legalize the tree buffers
+detailed_placement
+
+# Read the constraints again with propagated clocks
+# The port budgets count from the mean register arrival, which exists only now.
+estimate_parasitics -placement
+read_constraints 1
+estimate_parasitics -placement
+report_tree 4_cts_pre_repair
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_tree 4_cts
+report_stage 4_cts "placement estimate"
+
+write_db $::env(PNR_DIR)/4_cts.odb

@@ -1,0 +1,117 @@
+# Hebe-RCU stage setup
+
+# Load both corners and the database
+# Setup is closed at SS and hold at SS and FF. The register files have one view,
+# which both corners read.
+proc read_design {database} {
+  define_corners ss ff
+  foreach lib $::env(PNR_LIBS) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(PNR_LIBS_FF) {
+    read_liberty -corner ff $lib
+  }
+  read_db $database
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Read the functional constraints with scan_en free
+# OpenSTA only warns about a constraint that matches nothing, so the warnings
+# are collected and turned into an error.
+proc read_constraints {tree_built} {
+  set ::clock_tree_built $tree_built
+  set ::scan_en_free 1
+  utl::teeStringBegin
+  set failed [catch {read_sdc $::env(FUNC_SDC)} result]
+  set messages [utl::teeStringEnd]
+  if {$failed} {
+    puts $messages
+    utl::error FLW 3 "Reading $::env(FUNC_SDC) failed: $result"
+  }
+  set unmatched [regexp -all -inline -line {^.*not found.*$} $messages]
+  if {[llength $unmatched] > 0} {
+    utl::error FLW 1 "[llength $unmatched] constraints in $::env(FUNC_SDC) match nothing"
+  }
+}
+
+# Set the wire models and routing layers
+proc set_wire_models {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $layers -clock $layers
+}
+
+# Report clock arrival at the registers on port paths
+# Sign-off holds those registers within 30 ps of their clock's mean arrival, so
+# the spread of each clock is printed against that aim.
+proc report_tree {name} {
+  set reports $::env(PNR_DIR)/reports
+  file mkdir $reports
+  sta::worst_slack -max
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set cells [concat \
+    [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]]
+  set arrivals [dict create]
+  foreach cell [lsort -unique $cells] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if {$path ne "NULL"} {
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        dict lappend arrivals $clock [sta::time_sta_ui [$path arrival]]
+      }
+    }
+  }
+  tee -file $reports/${name}_clock.rpt -quiet {report_clock_skew -digits 1}
+  tee -file $reports/${name}_clock.rpt -append -quiet {report_clock_latency -digits 1}
+  dict for {clock times} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set early [tcl::mathfunc::min {*}$times]
+    set late [tcl::mathfunc::max {*}$times]
+    set spread [expr {max($late - $mean, $mean - $early)}]
+    puts [format "Clock: %s, %d port registers, insertion %.1f to %.1f ps (mean %.1f), %.1f ps from the mean against an aim of 30 ps" \
+      $clock [llength $times] $early $late $mean $spread]
+  }
+}
+
+# Report timing at both corners
+proc report_stage {name parasitics} {
+  set reports $::env(PNR_DIR)/reports
+  file mkdir $reports
+  set report $reports/${name}_timing.rpt
+  tee -file $report -quiet {
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+      -fields {slew capacitance fanout} -digits 1
+  }
+  tee -file $report -append -quiet {
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+  }
+  tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  tee -file $report -append {report_design_area}
+  set ss [sta::find_scene ss]
+  set ff [sta::find_scene ff]
+  puts [format "Timing: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at SS and %.1f ps at FF, %s" \
+    [sta::time_sta_ui [sta::worst_slack_scene $ss max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $ss min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $ff min]] \
+    $parasitics]
+}
+
+# Extract the routed wires for both corners
+# The platform has one set of extraction rules. Its SPEF is read back into each
+# corner, because extraction alone annotates only the first.
+proc extract_routed {name} {
+  set spef $::env(PNR_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
