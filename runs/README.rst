@@ -85,3 +85,15 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - 64,135 and 4,982 taps
      - 56.1% of the 18,921 um² L
      - Inside the placement bound of -59 ps, early sign-off passes
+   * - `R06 <r06_clock_tree_and_global_route.rst>`_
+     - 2026-12-20
+     - 515f875 on the R05 database
+     - Clock tree, global route; detailed route started
+     - -4.9
+     - -10.5
+     - -25.0 at FF
+     - 0
+     - not finished
+     - 64,135 and 4,982 taps, plus 5,181 hold buffers
+     - 11,213 um² design area
+     - FF hold misses at the register-file inputs; port-register skew 81 ps

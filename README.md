@@ -16,14 +16,17 @@ load-store unit's data TLB.
 
 ## Targets and results
 
-The design is **not signed off**. It has been built through placement; clock
-tree, routing, GDS and the full sign-off run are still to come.
+The design is **not signed off**. It has been built through placement, and the
+clock tree and global route have run once (R06). Detailed routing, GDS and the
+full sign-off run are still to come.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | -48.7 ps worst setup after placement, ideal clocks (TNS -29.5 ns) | R05 |
 | Placed setup, this stage's bound | no worse than -59 ps (5% of the period) | -48.7 ps | R05 |
-| Hold at SS and FF | no negative slack | +8.5 ps at SS, ideal clocks; FF not run | R05 |
+| Setup after the clock tree and global route | no negative slack | -4.9 ps (TNS -10.5 ps), global-route parasitics | R06 |
+| Hold at SS and FF | no negative slack | +11.6 ps at SS, -25.0 ps at FF at the register-file inputs | R06 |
+| Port-register arrival | within 30 ps of the mean (plan) | 81.3 ps on `clk`, 2.1 ps on `apb_pclk` | R06 |
 | Sustained commit rate | at least 3.99 per cycle | 4.00 | R03 (`+test=workload`) |
 | Sustained rename rate | at least 3.99 per cycle | 4.00 | R03 (`+test=workload`) |
 | Mispredict report to restored map and free-list head | at most 5 cycles | 4 | R03 (`+test=mispredict`) |
@@ -59,11 +62,18 @@ Closed:
   swap and stitching (17 chains), placement, and an early sign-off run on the
   placed database that passes.
 
+- Own checks beside sign-off: `make scan-sim` flushes all 17 chains of the
+  placed netlist, and `make xcheck` shows no unknown control output after
+  reset in a four-state Icarus run. Each is seen to fail on a bad input
+  (`make scan-sim-bad`, `make xcheck-bad`).
+
 Open:
-- Setup at SS misses by 48.7 ps on paths from `ren_ready` through the rename
-  stage's fire logic into the map table. Timing repair after the clock tree
-  has not been run.
-- Clock tree, routing, antennas, fill, GDS, the hand-off views and the full
+- Placed setup at SS misses by 48.7 ps on paths from `ren_ready` through the
+  rename stage's fire logic into the map table. After the clock tree and
+  repair the miss is 4.9 ps on global-route parasitics (R06).
+- Hold at FF misses by 25 ps at the register-file inputs, and the port
+  registers of `clk` arrive up to 81 ps from their mean (R06).
+- Detailed routing, antennas, fill, GDS, the hand-off views and the full
   `signoff run`.
 - Three mutants survive. Each changes no output under legal stimulus, as the
   run record R03 explains.
@@ -101,6 +111,8 @@ counts as signed off.
 | `make place` | Floorplan, power grid, scan swap, placement and the timing report |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-withdrawn` | Shows that a design using the withdrawn macro fails to build |
+| `make cts route finish` | Clock tree, routing, fill, final netlist and GDS |
+| `make scan-sim`, `make xcheck` | Scan-shift flush of every chain, four-state reset simulation |
 
 Each stage saves its database under `build/` and reruns only when the
 content of its inputs changes. `THREADS` (default 8) sets the thread count
