@@ -528,6 +528,11 @@ Command                   Stage                                                 
                           stitch, port buffers, repair, legalization, timing    ``reports/3_place_timing.rpt``,
                           report and picture                                    ``reports/scan_chains.txt``, ``place.png``
 ``make check_floorplan``  Floorplan and scan targets on the placed design       ``build/pnr/reports/check_floorplan.rpt``
+``make cts``              Clock tree with the register-file clock pins on the   ``build/pnr/4_cts.odb``
+                          register tree, SDC read again, repair at SS and FF
+``make route``            Global route, repair, antennas, detailed route        ``build/pnr/5_route.odb``
+``make finish``           Fill, final netlist, GDS stream-out, picture          ``build/pnr/6_final.odb``, ``final.v``,
+                                                                                ``final.gds``
 ========================= ===================================================== ===========================================
 
 Each back-end stage also keeps the databases of its steps
