@@ -45,9 +45,12 @@ the plan's aim of 30 ps, and ``report_clock_skew`` gives 223 ps of setup
 skew on ``clk``. The clock gates' branches are not balanced against the free
 ones, which is the known weakness of the tree builder on gated clocks.
 
-Detailed routing was started on this database and was still converging when
-this record was written (18,628 violations after the first pass and 2,345
-after the second, mostly end-of-line and spacing on M2 and M3). No routed
-database, extraction, GDS or sign-off timing exists yet. The stage times in
+Detailed routing was started on this database and was converging (18,628
+violations after the first pass and 2,345 after the second, mostly
+end-of-line and spacing on M2 and M3). The process then ended during the
+third pass without writing a database, and its log ends with no error
+message, so the cause is not known. It ran beside a CI run, with 20 threads
+on 15 cores. No routed database, extraction, GDS or sign-off timing exists
+yet, and the next run of ``make route`` starts detailed routing again. The stage times in
 ``times.txt`` also list four failed attempts of the new stages during their
 development.
