@@ -35,20 +35,23 @@ proc read_constraints {tree_built} {
 }
 
 # Set the wire models and routing layers
+# The tree is built for M5's resistance (19 ohm/um), and clock nets that the
+# global router took down to M2 (46 ohm/um) in R08 made a leaf stage 83 ps
+# slow at FF, so clock nets are routed from MIN_CLOCK_ROUTING_LAYER up.
 proc set_wire_models {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
-  set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_routing_layers -signal $layers -clock $layers
+  set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
-# Report clock arrival at the registers on port paths
-# Sign-off holds those registers within 30 ps of their clock's mean arrival, so
-# the spread of each clock is printed against that aim.
-proc report_tree {name} {
-  set reports $::env(PNR_DIR)/reports
-  file mkdir $reports
+# Find the clock pins of the registers on port paths
+# Returns a dict from clock name to a list of {pin arrival}, with the latest
+# rise arrival of the pin in ps. scan_en is left out, since it reaches every
+# scan flop and its budget is in the shift mode.
+proc port_register_clocks {} {
   sta::worst_slack -max
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -65,13 +68,27 @@ proc report_tree {name} {
       set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
       if {$path ne "NULL"} {
         set clock [get_name [lindex [get_property $pin clocks] 0]]
-        dict lappend arrivals $clock [sta::time_sta_ui [$path arrival]]
+        dict lappend arrivals $clock [list $pin [sta::time_sta_ui [$path arrival]]]
       }
     }
   }
+  return $arrivals
+}
+
+# Report clock arrival at the registers on port paths
+# Sign-off holds those registers within 30 ps of their clock's mean arrival, so
+# the spread of each clock is printed against that aim.
+proc report_tree {name} {
+  set reports $::env(PNR_DIR)/reports
+  file mkdir $reports
+  set arrivals [port_register_clocks]
   tee -file $reports/${name}_clock.rpt -quiet {report_clock_skew -digits 1}
   tee -file $reports/${name}_clock.rpt -append -quiet {report_clock_latency -digits 1}
-  dict for {clock times} $arrivals {
+  dict for {clock entries} $arrivals {
+    set times {}
+    foreach entry $entries {
+      lappend times [lindex $entry 1]
+    }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set early [tcl::mathfunc::min {*}$times]
     set late [tcl::mathfunc::max {*}$times]
