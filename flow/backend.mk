@@ -37,6 +37,7 @@ PIN_LAYER_VERTICAL_EDGE ?= M4
 PIN_LAYER_HORIZONTAL_EDGE ?= M5
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M7
+MIN_CLOCK_ROUTING_LAYER ?= M4
 
 # Placement and scan
 PLACE_DENSITY ?= 0.62
@@ -146,6 +147,13 @@ CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_$(firstword $(VT_TAGS))
 CTS_BUFFERS ?= BUFx12f_ASAP7_75t_$(firstword $(VT_TAGS))
 HOLD_MARGIN ?= 5
 ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2
+# Repair margins on the global routes, against what the extracted wires of R08 gave
+GRT_SLEW_MARGIN ?= 20
+GRT_SETUP_MARGIN ?= 10
+# Hold slack (ps) above which a hold buffer on a setup path is taken back
+HOLD_RECOVER_PS ?= 25
+# Further repair rounds on the global routes while setup or hold misses remain
+GRT_REPAIR_ROUNDS ?= 3
 # Decap cells placed after routing can break spacing to the wires, so only fillers go in.
 FILL_CELLS ?= $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 GDS_FILES ?= $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -165,10 +173,10 @@ ECO_HOLD_MARGIN ?= 10
 # database as it is.
 ROUTED_REPAIR ?= 0
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN
-ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT
+ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT GRT_SLEW_MARGIN GRT_SETUP_MARGIN HOLD_RECOVER_PS GRT_REPAIR_ROUNDS
 ECO_SETTINGS := ECO_HOLD_MARGIN ROUTED_REPAIR
 FINISH_SETTINGS := FILL_CELLS GDS_FILES
-LATE_SETTINGS := THREADS PLATFORM_DIR FUNC_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+LATE_SETTINGS := THREADS PLATFORM_DIR FUNC_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINISH_SETTINGS)
 LATE_ENV = $(PNR_ENV) PNR_LIBS_FF='$(strip $(PNR_LIBS_FF))' $(foreach var,$(LATE_SETTINGS),$(var)='$(strip $($(var)))')
 LATE_RUN = $(LATE_ENV) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
