@@ -133,3 +133,15 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - n/a
      - n/a
      - M7 and M8 at 5.4 um estimated at 1.4% drop, against 7.7%
+   * - `R10 <r10_clean_make_signoff.rst>`_
+     - 2026-12-20
+     - e87b50e, clean checkout
+     - ``make signoff`` from an empty build folder
+     - -5.6
+     - -18.6
+     - -18.3 at FF
+     - 0
+     - 0
+     - 69,461 placed
+     - 8,319 um² cells, 38.8% of the box
+     - SIGNOFF OPEN: slack, electrical and ir on their pending rows; clock_tree aim missed. Figures equal R08's
