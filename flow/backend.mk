@@ -1,6 +1,9 @@
 # Hebe-RCU back end through placement
 
-THREADS ?= 8
+# Runs repeat exactly only at one thread count. R11, the present flow's
+# result, ran at 7 from the power grid on, beside another run at 8 on the
+# machine's 15 cores.
+THREADS ?= 7
 OPENROAD ?= openroad
 PNR_DIR ?= build/pnr
 PLATFORM_DIR ?= build/platform/asap7
@@ -166,11 +169,13 @@ LIB_FF_CELLS = $(filter-out $(MACRO_LIBS),$(LIB_FF))
 PNR_LIBS_FF = $(LIB_FF_CELLS) $(MACRO_LIBS_FF)
 
 # Sign-off also times hold at TT, which the flow does not load, so the routed
-# repair keeps a wider margin at SS and FF.
-ECO_HOLD_MARGIN ?= 10
-# The routed repair is off until its reroute is clean: in R08 the router left
-# 163 shorts between new and kept nets after it, so finish takes the routed
-# database as it is.
+# repair keeps a margin at SS and FF. In R08 a margin of 10 ps added 1540 hold
+# buffers, and the router then left 163 shorts between new and kept nets.
+ECO_HOLD_MARGIN ?= 4
+# The routed repair is off: in R11 it changed 52 cells, the router stopped on
+# a pin without an access point, and a full detailed route of the repaired
+# placement then kept 181 markers, most of them shorts of the new nets. So
+# finish takes the routed database as it is unless ROUTED_REPAIR=1.
 ROUTED_REPAIR ?= 0
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN
 ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT GRT_SLEW_MARGIN GRT_SETUP_MARGIN HOLD_RECOVER_PS GRT_REPAIR_ROUNDS

@@ -85,9 +85,38 @@ puts "ECO: wires of $rerouted changed nets removed"
 global_route -end_incremental
 
 # Route the changed nets
+# The router can stop with DRT-1231 on a pin that it had left alone before, on
+# a net whose wires were kept. In R11 it stopped so on two scan-enable pins in
+# turn, after the wires around each had been removed, and in R08 that retry
+# left 163 shorts. So on the first such stop every signal wire is removed, and
+# the whole design is routed again from the global routes. In R11 that full
+# route still kept 181 markers, 99 of them shorts with the new nets, so the
+# fault lies in the repaired placement rather than in the incremental route,
+# and the stage is off by default (ROUTED_REPAIR).
+proc route_eco {report} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "Routing: stopped at $pin without an access point, the wires of all $count routed nets removed"
+  detailed_route -output_drc $report -verbose 1
+}
 set reports $::env(PNR_DIR)/reports
 set drc_report $reports/5_3_eco_drc.rpt
-route_changed_nets $drc_report
+route_eco $drc_report
 set violations [reroute_violations $drc_report]
 global_connect
 write_db $::env(PNR_DIR)/5_eco.odb
