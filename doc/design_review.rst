@@ -205,10 +205,11 @@ models. No gate-level simulation has been run.
        edges. ``make check_abstract_bad`` fails on an M4 obstruction over the
        box, as it must. No parent design has read the abstract.
    * - 12
-     - Miss, listed
-     - The grid is connected (sign-off ``grid`` passes in run R07), but the
-       static drop is 7.7% on VDD and 7.5% on VSS against 2%. The grid needs
-       more metal below M8.
+     - Covering run passes
+     - The grid is connected (sign-off ``grid`` passes in runs R07, R08,
+       R10 and R11). With M7 and M8 straps at 21.6 um the static drop was
+       7.7% on VDD and 7.5% on VSS (R08, R10); with both at 5.4 um it is
+       1.45% and 1.40% against 2% (R11).
    * - 13
      - Covering run passes
      - ``full_window`` passes on the RTL in the sign-off bench of run R08

@@ -379,9 +379,9 @@ M1, M2      0.018      0.54       Rails on the cell rows
 M5          0.12       5.4        Straps, and 2.4 um pitch over each macro to
                                   pick up its M4 supply pins
 M6          0.288      5.4        Straps
-M7          0.544      21.6       Sparse straps joining M6 to M8
-M8          1.6        21.6       Straps
-M9          1.6        21.6       Straps and the block's supply pins
+M7          0.544      5.4        Straps joining M6 to M8
+M8          1.6        5.4        Straps, 1.1 um apart within a pair
+M9          1.6        10.8       Straps and the block's supply pins
 =========== ========== ========== =============================================
 
 M6 and M8 are both horizontal, so the M7 straps are what connect the lower
@@ -389,8 +389,10 @@ mesh to the upper one. Tap cells are placed every 25 um in each row, with end
 caps at the row ends beside the outline and the macro halos. Signals are
 routed on M2 to M7. The clock enters at the rename corner, the macro clock
 pins hang on the register tree, and the tree aims at 30 ps of skew. The
-static IR drop limit is 2% per rail, with 2 mW assumed per macro. The IR
-drop of this grid has not been computed yet.
+static IR drop limit is 2% per rail, with 2 mW assumed per macro. With M7
+and M8 at 21.6 um the drop was 7.7% (runs R08 and R10); at 5.4 um it is
+1.45% on VDD and 1.40% on VSS (run R11), with sign-off counting each register
+file at its Liberty power plus 2 mW.
 
 Size
 ----

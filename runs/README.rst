@@ -145,3 +145,15 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - 69,461 placed
      - 8,319 um² cells, 38.8% of the box
      - SIGNOFF OPEN: slack, electrical and ir on their pending rows; clock_tree aim missed. Figures equal R08's
+   * - `R11 <r11_grid_and_repair_rounds.rst>`_
+     - 2026-12-20
+     - d9430cd to beabc05 on R10's netlist
+     - Power grid to GDS, ``make signoff`` (routed repair tried, then off)
+     - -2.3
+     - -2.3
+     - -5.1 at FF
+     - 0
+     - 0
+     - 69,324 placed
+     - 8,325 um² cells
+     - SIGNOFF FAIL: ir passes (1.45%) under a stale pending row, now removed; slack and electrical open. Routed repair left 181 markers

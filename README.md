@@ -12,34 +12,38 @@ load-store unit's data TLB.
 
 <img src="doc/images/hebe_rcu_routed.png" width="300" alt="Routed hebe_rcu: L outline, eight checkpoint macros in the left leg, eight op-record and PC macros in the lower leg">
 
-*Routed layout from run R08 (commit 0df75ad).*
+*Routed layout from run R11 (commit beabc05).*
 
 ## Targets and results
 
-The design is **not signed off**. One `make signoff` (R08) has run the whole
-flow to GDS and the sign-off command in both modes at every corner, and
-ended in `SIGNOFF FAIL` with 25 checks passed: setup misses by 5.6 ps, hold
-by 18.3 ps at FF, 64 pins break the slew limit, and the static IR drop is
-7.7%. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. `make signoff` from a clean checkout
+(R10, commit e87b50e) built the design from RTL to GDS and ran the sign-off
+command in both modes at every corner and the own checks, and ended
+`SIGNOFF OPEN` with 25 checks passed and every miss on a pending row. The
+present flow (R11, with a denser power grid and repeated repair at global
+route) brings the static IR drop under its limit and leaves three misses:
+setup by 2.3 ps on one endpoint, hold by 5.1 ps at FF on 32 input paths, and
+8 pins over the slew limit at SS. Each stands in `signoff/pending` with its
+figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | -5.6 ps setup, 5 endpoints from `ren_ready` (TNS -18.6 ps) | R08 |
-| Hold at SS, TT and FF | no negative slack | -0.4 ps at SS, -10.7 ps at TT, -18.3 ps at FF on scan hops | R08 |
-| Slew, capacitance, fanout | Liberty's limits | 64 pins over 320 ps at SS (worst 373 ps); capacitance and fanout met | R08 |
-| Port-register arrival | within 30 ps of the mean (plan); sign-off 58.8 ps | 50.4 ps at SS, 47.0 ps at FF on `clk`, 1.8 ps on `apb_pclk`; sign-off `clocks` passes | R08 |
-| Sustained commit rate | at least 3.99 per cycle | 4.00 | R08 (`+test=workload`) |
-| Sustained rename rate | at least 3.99 per cycle | 4.00 | R08 (`+test=workload`) |
-| Mispredict report to restored map and free-list head | at most 5 cycles | 4 | R08 (`+test=mispredict`) |
-| Mispredict report to squash at the queues | at most 5 cycles | 2 | R08 (`+test=mispredict`) |
-| Size | about 48,000 cells as placed (plan) | 64,233 synthesized; 69,461 placed standard cells plus taps | R08 |
-| Utilization over the L | 52% at floorplan | 52.4% at floorplan, 58.9% routed | R08 |
-| SLVT share | at most 28% of cells | 1.2% | R08 |
-| Macros | 16, N or MY, pins toward channels | 16, legal, 9 um channels | R08 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals, supply pins on M9 | R08 |
-| Static IR drop | at most 2% per rail | 7.7% on VDD, 7.5% on VSS | R08 |
-| Routing, DRC, LVS | clean | no router marker; DRC and LVS pass (register files as black boxes) | R08 |
-| Power | (recorded) | 134.5 mW on the workload, 107.4 mW of it in the register files | R08 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | -2.3 ps setup, 1 endpoint from `ren_ready` | R11 |
+| Hold at SS, TT and FF | no negative slack | met at SS and TT; -5.1 ps at FF on 32 paths from the decode inputs | R11 |
+| Slew, capacitance, fanout | Liberty's limits | 8 pins over 320 ps at SS (worst 329 ps), met at TT and FF; capacitance and fanout met | R11 |
+| Port-register arrival | within 30 ps of the mean (plan); sign-off 58.8 ps | 53.0 ps at SS, 50.9 ps at FF on `clk`, 1.9 ps on `apb_pclk`; sign-off `clocks` passes | R11 |
+| Sustained commit rate | at least 3.99 per cycle | 4.00 | R11 (`+test=workload`) |
+| Sustained rename rate | at least 3.99 per cycle | 4.00 | R11 (`+test=workload`) |
+| Mispredict report to restored map and free-list head | at most 5 cycles | 4 | R11 (`+test=mispredict`) |
+| Mispredict report to squash at the queues | at most 5 cycles | 2 | R11 (`+test=mispredict`) |
+| Size | about 48,000 cells as placed (plan) | 64,233 synthesized; 69,324 standard cells routed | R11 |
+| Utilization over the L | 52% at floorplan | 52.4% at floorplan, 59.0% routed | R11 |
+| SLVT share | at most 28% of cells | 2.3% | R11 |
+| Macros | 16, N or MY, pins toward channels | 16, legal, 9 um channels | R11 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals (clock nets M4 to M7), supply pins on M9 | R11 |
+| Static IR drop | at most 2% per rail | 1.45% on VDD, 1.40% on VSS | R11 |
+| Routing, DRC, LVS | clean | no router marker; DRC and LVS pass (register files as black boxes) | R11 |
+| Power | (recorded) | 134.5 mW on the workload, 107.4 mW of it in the register files | R11 |
 
 The size is over the plan's estimate. The window cannot move to 96, since
 the sequence arithmetic needs a power of two, so the specification's planned
@@ -57,7 +61,7 @@ come from that run only.
 ## RTL freeze
 
 The RTL is frozen as of commit 82a31b8, the last change to `rtl/`. The
-sign-off runs R07 and R08 called for no RTL change. A later RTL change needs
+sign-off runs R07, R08, R10 and R11 called for no RTL change. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 
 ## What is closed and what is open
@@ -73,9 +77,12 @@ Closed:
 - The flow from RTL to GDS under make: synthesis, floorplan, power grid, scan
   swap and stitching (17 chains), placement, clock tree, global and detailed
   routing, fill, GDS and the hand-off abstract.
-- In R08, sign-off `equiv`, `rtl`, `structure`, `crossings`, `placement`,
+- In R11, sign-off `equiv`, `rtl`, `structure`, `crossings`, `placement`,
   `macros`, `grid`, `routing`, `drc`, `lvs`, `clocks`, `sdc`, `constrained`,
-  `exceptions`, `corners`, `parasitics`, `power` and `goals` pass.
+  `exceptions`, `corners`, `parasitics`, `power` and `goals` pass, and the
+  static drop is 1.45% against 2%. `ir` itself failed in that run only on
+  the pending row it had outgrown, which is now removed.
+- `make signoff` from a clean checkout ran to a verdict (R10, 1 h 40 min).
 - Own checks beside sign-off: `make scan-sim` flushes all 17 chains,
   `make xcheck` shows no unknown control output after reset in a four-state
   Icarus run, `make check_floorplan` holds the floorplan, SLVT and scan
@@ -84,14 +91,15 @@ Closed:
   `check_abstract_bad`).
 
 Open, each in `signoff/pending`:
-- Setup at SS, -5.6 ps on `ren_ready` paths (R08).
-- Hold at FF, TT and SS on scan hops into the flops behind the rename write
-  gate (R08). The routed repair stage (`ROUTED_REPAIR=1`) that would fix them
-  and the slew misses left 163 router markers and is off.
-- Slew on 64 pins at SS (R08).
-- Static IR drop, 7.7% against 2%. A grid with M7 and M8 at 5.4 um is
-  estimated at 1.4% (R09) and needs a new placement.
-- Port-register spread of `clk`, 50.4 ps against the plan's 30 ps aim.
+- Setup at SS, -2.3 ps on one `ren_ready` path into the rename map (R11).
+- Hold at FF, -5.1 ps on 32 paths from the decode inputs into the rename
+  skid buffer (R11). Sign-off times the input budgets from a reference
+  register that it picks at each corner; the flow reads the constraints once
+  for both corners and did not see these paths.
+- Slew on 8 pins at SS (R11).
+- The routed repair stage (`ROUTED_REPAIR=1`) that would mend these left 181
+  router markers in R11 even after a full detailed route, and is off.
+- Port-register spread of `clk`, 53.0 ps against the plan's 30 ps aim (R11).
 
 Also open: three mutants survive, each changing no output under legal
 stimulus (R03); the abstract has not been read by a parent design.
@@ -134,12 +142,14 @@ counts as signed off.
 | `make scan-sim`, `make xcheck` | Scan-shift flush of every chain, four-state reset simulation |
 
 Each stage saves its database under `build/` and reruns only when the
-content of its inputs changes. `THREADS` (default 8) sets the thread count
-of every OpenROAD step. The routed repair (`make eco`) runs only with
-`ROUTED_REPAIR=1`, since its reroute was not clean in R08. In R08 the
-stages from the clock tree to GDS took about 85 minutes on 8 threads, 52 of
-them in detailed routing, and the sign-off command 44 minutes. No
-`make signoff` has yet run from a clean checkout.
+content of its inputs changes. `THREADS` (default 7, the count of R11) sets
+the thread count of every OpenROAD step; runs repeat exactly only at one
+count. The routed repair (`make eco`) runs only with `ROUTED_REPAIR=1`,
+since its route was not clean in R08 or R11. In R10, `make signoff` from a
+clean checkout took 1 hour 40 minutes on 8 threads: placement 13 minutes,
+clock tree 6, global route 12, detailed route 32, and the sign-off command
+28. In R11 global routing took 14 minutes with its repair rounds and
+detailed routing 33 on 7 threads.
 
 ## Test
 
@@ -149,7 +159,7 @@ The test command is:
 
 It runs the model test, the sign-off checks `lock`, `design`, `bench` and
 `mutants`, synthesis timing, the flow through placement with the floorplan
-check, and `signoff run --early` on the placed database. A run from a clean
-clone of commit 0df75ad took about 30 minutes, most of it in timing-driven
-global placement (979 s), with the function checks on 4 cores beside the flow
-on 8.
+check, and `signoff run --early` on the placed database. `.ci/run` from a
+clean clone of commit 2ab9509 took about 25 minutes, most of it in
+timing-driven global placement, with the function checks on 4 cores beside
+the flow on 8.
