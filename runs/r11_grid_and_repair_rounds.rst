@@ -166,6 +166,10 @@ The worst setup path, from ``timing/func/SS/setup.rpt``, ends as in the
 flow's report above: ``_085234_`` (NAND2x1) at 167 ps slew into
 ``_085236_`` (AOI21x1) and ``u_map_table.map[37]_reg/D``.
 
+With the pending rows brought to these figures and the drop's row removed,
+``signoff run --only ir,slack,electrical`` on the same database gave ``PASS
+ir 2 of 2``, and slack and electrical ``OPEN`` on their rows only.
+
 Own checks, from ``build/signoff_full/summary.txt``:
 
 ========== ====== ==============================================================
@@ -177,6 +181,10 @@ floorplan  PASS   Utilization 0.590 over the L, SLVT 2.3% (1605 of 69,324 cells)
 clock_tree FAIL   ``clk`` 53.0 ps from the mean at SS and 50.9 ps at FF, aim 30 ps
 abstract   PASS   L with the notch free
 ========== ====== ==============================================================
+
+``route_changed_nets`` and ``destroy_wires_near`` in ``flow/stage.tcl`` are
+no longer called; they stay so that the file, which the stages from the
+clock tree on take as an input, is the one that built R11.
 
 Next steps: a routed repair of the hold and slew misses alone, placed away
 from the register-file channels; the setup endpoint needs one cell upsized
