@@ -61,8 +61,9 @@ come from that run only.
 ## RTL freeze
 
 The RTL is frozen as of commit 82a31b8, the last change to `rtl/`. The
-sign-off runs R07, R08, R10 and R11 called for no RTL change. A later RTL change needs
-a reason from a report, a review or a failing test, named in its commit.
+sign-off runs R07, R08, R10 and R11 called for no RTL change. A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## What is closed and what is open
 
@@ -73,15 +74,17 @@ Closed:
   the project's own macro simulation models.
 - Self-checking testbench of twelve runs, 3 s together in Verilator. In R08,
   sign-off `bench`, `coverage` (100% of lines and branches), `mutants` (90%
-  and 100%) and `gatesim` (24 of 24 on both netlists) pass.
+  and 100%) and `gatesim` (24 of 24 on both netlists) pass, and all four
+  pass again in R10 and R11.
 - The flow from RTL to GDS under make: synthesis, floorplan, power grid, scan
   swap and stitching (17 chains), placement, clock tree, global and detailed
   routing, fill, GDS and the hand-off abstract.
 - In R11, sign-off `equiv`, `rtl`, `structure`, `crossings`, `placement`,
   `macros`, `grid`, `routing`, `drc`, `lvs`, `clocks`, `sdc`, `constrained`,
   `exceptions`, `corners`, `parasitics`, `power` and `goals` pass, and the
-  static drop is 1.45% against 2%. `ir` itself failed in that run only on
-  the pending row it had outgrown, which is now removed.
+  static drop is 1.45% against 2%. `ir` failed in that run only on the
+  pending row it had outgrown; with the row removed, a check run of `ir`,
+  `slack` and `electrical` on the same database passes `ir`.
 - `make signoff` from a clean checkout ran to a verdict (R10, 1 h 40 min).
 - Own checks beside sign-off: `make scan-sim` flushes all 17 chains,
   `make xcheck` shows no unknown control output after reset in a four-state
