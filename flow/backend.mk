@@ -175,7 +175,11 @@ ECO_HOLD_MARGIN ?= 4
 # The routed repair mends the last slew, setup and hold misses on the extracted
 # wires. ROUTED_REPAIR=0 takes the routed database as it is.
 ROUTED_REPAIR ?= 1
-CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN
+# Leaves farther than this from their branch buffer move to a nearer one
+LEAF_REACH_UM ?= 30
+# Clock gates whose port registers all arrive this much before the mean get a buffer ahead
+GATE_EARLY_PS ?= 20
+CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN LEAF_REACH_UM GATE_EARLY_PS
 ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT GRT_SLEW_MARGIN GRT_SETUP_MARGIN HOLD_RECOVER_PS GRT_REPAIR_ROUNDS
 ECO_SETTINGS := ECO_HOLD_MARGIN ROUTED_REPAIR
 FINISH_SETTINGS := FILL_CELLS GDS_FILES

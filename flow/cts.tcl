@@ -142,6 +142,82 @@ foreach entry $macro_pins {
 }
 puts "Clock: $count register file clock pins on buffers of their own"
 
+# Move far leaves onto a nearer branch buffer
+# The tree builder can hang a leaf far from the buffer that drives it: in R11
+# six leaves over the map table sat about 50 um north of their branch buffer,
+# whose wire made their 79 registers the latest port registers, 53 ps after
+# the mean at SS. A leaf farther than LEAF_REACH_UM from its driver is moved
+# onto the nearest buffer of the same tree and depth that drives other leaves,
+# if that one is at most half as far.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc tree_position {inst} {
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [list [$net getName] $depth]
+    }
+    incr depth
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set leaves {}
+set branches [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves [list $inst $driver]
+    dict lappend branches [tree_position $driver] $driver
+  }
+}
+set reach [expr {$::env(LEAF_REACH_UM) * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach entry $leaves {
+  lassign $entry leaf driver
+  set far [distance $leaf $driver]
+  if {$far <= $reach} {
+    continue
+  }
+  set best $driver
+  set best_distance $far
+  foreach branch [lsort -unique [dict get $branches [tree_position $driver]]] {
+    set near [distance $leaf $branch]
+    if {$near < $best_distance} {
+      set best $branch
+      set best_distance $near
+    }
+  }
+  if {$best_distance <= $far / 2} {
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect [[$best findITerm Y] getNet]
+    incr moved
+    puts [format "Clock: %s moved from %s (%.1f um) to %s (%.1f um)" [$leaf getName] [$driver getName] \
+      [expr {$far / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+}
+puts "Clock: $moved of [llength $leaves] leaves moved onto a nearer branch buffer"
+
 # Legalize the tree buffers
 detailed_placement
 
@@ -151,6 +227,79 @@ estimate_parasitics -placement
 read_constraints 1
 estimate_parasitics -placement
 report_tree 4_cts_pre_repair
+
+# Delay the clock gates whose port registers are early
+# Gated branches are balanced against the free ones only coarsely. In R11 the
+# registers behind the APB access and counter gates and some checkpoint entry
+# gates reached their clock up to 47 ps ahead of the port registers' mean. A
+# buffer is put ahead of the clock pin of each gate whose port registers all
+# arrive more than GATE_EARLY_PS before that mean.
+set arrivals [port_register_clocks]
+set times {}
+set arrival_of [dict create]
+foreach entry [dict get $arrivals clk] {
+  lassign $entry pin time
+  lappend times $time
+  dict set arrival_of [[sta::sta_to_db_inst [$pin instance]] getName] $time
+}
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+proc gated_registers {net} {
+  set names {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend names [$inst getName]
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $names
+}
+set delayed 0
+set delay_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set late ""
+  foreach name [gated_registers [[$inst findITerm GCLK] getNet]] {
+    if {[dict exists $arrival_of $name]} {
+      set time [dict get $arrival_of $name]
+      if {$late eq "" || $time > $late} {
+        set late $time
+      }
+    }
+  }
+  if {$late ne "" && $late < $mean - $::env(GATE_EARLY_PS)} {
+    set clock_pin [$inst findITerm CLK]
+    set input_net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_master clkdelay_$delayed]
+    set output_net [odb::dbNet_create $block clkdelay_${delayed}_clk]
+    $output_net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    $clock_pin connect $output_net
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr delayed
+    puts [format "Clock: %s delayed, its latest port register %.1f ps against a mean of %.1f ps" [$inst getName] $late $mean]
+  }
+}
+if {$delayed > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_tree 4_cts_gates
+}
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10

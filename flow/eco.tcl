@@ -64,12 +64,16 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, setup and hold on the extracted wires
-# Setup is repaired by sizing and Vt swap alone, so that no buffer lands in a
-# routed area for it, and hold buffers keep the setup margin of every path
-# that they are put on.
+# Setup is repaired without pin swaps: in R14 a swap moved one pin of a
+# 76-load net, which then lost all its wires and came back from the router with
+# 26 slew misses and setup 30 ps worse. A net whose pins change is routed
+# again whole, so each change should touch few and short nets; on R14's
+# routed database this repair closed setup by sizing and Vt swap and put no
+# buffer in. Hold buffers keep the setup margin of every path that they are
+# put on.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
 
 # Legalize the new and resized cells alone
