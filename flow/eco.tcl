@@ -67,10 +67,10 @@ foreach inst [$block getInsts] {
 # Setup is repaired without pin swaps: in R14 a swap moved one pin of a
 # 76-load net, which then lost all its wires and came back from the router with
 # 26 slew misses and setup 30 ps worse. A net whose pins change is routed
-# again whole, so each change should touch few and short nets; on R14's
-# routed database this repair closed setup by sizing and Vt swap and put no
-# buffer in. Hold buffers keep the setup margin of every path that they are
-# put on.
+# again whole. On R14's routed database this repair closed setup with 8
+# buffers (5 rebuffered nets, 3 load splits) and 13 resized cells, whose nets
+# routed to 0 markers. Hold buffers keep the setup margin of every path that
+# they are put on.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -repair_tns 100 -max_passes 10

@@ -85,16 +85,20 @@ and ``-skip_buffering`` taken out. The file was a copy outside the
 repository, and the change is not committed::
 
    round 1  ECO: round 1 starts at setup -35.3 ps, hold -0.5 ps and 0 slew violations
+   round 1  [INFO RSZ-0038] Inserted 5 buffers in 6 nets.
+   round 1  [INFO RSZ-0045] Inserted 3 buffers, 3 to split loads.
    round 1  [INFO RSZ-0051] Resized 13 instances: 6 up, 0 up match, 0 down, 7 VT
+   round 1  [INFO RSZ-0032] Inserted 24 hold buffers.
    round 1  Routing: detailed route left 0 DRC violations
    round 1  Timing: setup WNS 0.5 ps, TNS 0.0 ps at SS, hold WNS 20.0 ps at SS and -13.2 ps at FF, extracted after repair round 1
    round 2  Routing: detailed route left 0 DRC violations
    round 2  Timing: setup WNS 0.7 ps, TNS 0.0 ps at SS, hold WNS 20.1 ps at SS and 4.1 ps at FF, extracted after repair round 2
    round 2  Clock: clk, 2118 port registers, insertion 300.2 to 371.4 ps (mean 333.9), 37.5 ps from the mean
 
-The repair found no buffer that helped (RSZ-0075 on the ``ren_ready`` cone)
-and closed setup by sizing alone; what changed is that no pin swap took the
-wires off the 76-load net. Fill, GDS and sign-off were not run on this
+The repair closed setup with 8 buffers and 13 resized cells (an earlier
+version of this record said it put in no buffer, which the round's log does
+not bear out); what changed is that no pin swap took the wires off the
+76-load net. Fill, GDS and sign-off were not run on this
 result, and the TT corner, which the repair does not load, was not timed.
 With the repair left without pin swaps, this clock tree change can be tried
 again in a full run. It does not reach the 30 ps aim alone, since the late
