@@ -10,10 +10,10 @@ Processor" (Microprocessor Report, March 1995), and it recovers from
 per-branch checkpoints as in the section "Branches Cause Checkpoints" of the
 same article.
 
-The sign-off command passes on the block (run R13, Release 1.0), but the
-block is not signed off, because its own check of the port-register clock
-arrival misses the plan's 30 ps aim (see Clocks). The figures on this page
-come from run R13 unless another run is named.
+The sign-off command passes on the block (run R15; Release 1.0 was run
+R13), but the block is not signed off, because its own check of the
+port-register clock arrival misses the plan's 30 ps aim (see Clocks). The
+figures on this page come from run R15 unless another run is named.
 
 Hand-off views
 --------------
@@ -48,7 +48,7 @@ The Liberty models carry no on-chip variation. OpenROAD writes the arcs with
 the 5% cell and net derates of the SDC set aside, so ``check_views`` holds
 the model to the flat block with the derates unset on both sides, within
 10 ps. With the derates applied to the flat block only, the model is up to
-40.1 ps optimistic at SS (``ren_ready`` setup, run R13). Time the block with
+36.3 ps optimistic at SS (``ren_ready`` setup, run R15). Time the block with
 the netlist and SPEF views, or apply the same derates to the model's arcs in
 your own timing runs. The models also give only the late clock-to-output, so
 a parent that times output hold from them is optimistic by up to 8 ps at SS
@@ -84,7 +84,7 @@ Pins
 The block has 1,149 signal pins. Each group sits on the edge that faces the
 unit it talks to. Pins on the vertical edges are on M4 and pins on the
 horizontal edges are on M5, with one free track between neighbours. The
-centres below are those of the run R13 abstract.
+centres below are those of the run R15 abstract, which equal run R13's.
 
 ======================= ================================ ===== ===================== =====
 Pins                    Edge                             Layer Pin centres (um)      Count
@@ -122,17 +122,17 @@ VSS   16     8, x 5.68 to 81.28, y 1.07 to       8, x 92.08 to 167.68, y 1.07 to
 ===== ====== =================================== ===================================
 
 The straps stop short of the box edges and M9 is obstructed around them, so
-your grid reaches them from above, through V9 from Pad straps. In run R13 the
-block drew 134.5 mW in the sign-off workload at TT, about 192 mA at 0.7 V.
+your grid reaches them from above, through V9 from Pad straps. In run R15 the
+block drew 134.6 mW in the sign-off workload at TT, about 192 mA at 0.7 V.
 
 The specification limits the static drop to 2% of the supply on each rail.
 In a parent the drop of your grid and the drop inside the block add, so the
 limit is shared between the two levels. The sign-off configuration names no
 source points, so sign-off feeds each net over all of its M9 straps and holds
-every point of them at the supply. With that, the block's own drop in run R13
+every point of them at the supply. With that, the block's own drop in run R15
 was 1.45% on VDD (10.1 mV, at an op-record register file in the lower leg)
-and 1.43% on VSS (10.0 mV, at a register-file clock buffer in the left leg).
-That leaves your grid 0.55% on VDD (3.85 mV) and 0.57% on VSS (4.0 mV),
+and 1.44% on VSS (10.1 mV, at a register-file clock buffer in the left leg).
+That leaves your grid 0.55% on VDD (3.85 mV) and 0.56% on VSS (3.9 mV),
 between its supply and any point of any strap. Because the block's figure assumes every strap held at the supply
 along its whole length, connect to each strap at short intervals.
 
@@ -157,13 +157,13 @@ register, the register whose clock arrives nearest the mean arrival over all
 the block's registers (midway between early and late). Give the block's clock
 pins this mean as their insertion delay in your clock tree, so that your
 registers on these interfaces are clocked together with the reference
-register. Sign-off of run R13 measured these means.
+register. Sign-off of run R15 measured these means.
 
 ============ ========= ========= =========
 Clock        SS (ps)   TT (ps)   FF (ps)
 ============ ========= ========= =========
-``clk``      301.6     234.9     198.0
-``apb_pclk`` 66.7      49.5      39.8
+``clk``      303.4     236.1     199.1
+``apb_pclk`` 65.9      49.0      39.3
 ============ ========= ========= =========
 
 The port registers are the block's registers that an input reaches or that
@@ -171,27 +171,28 @@ drive an output. Their spread around the reference is already inside the
 block's own timing. Use the table below when you check your tree at the
 block's ports. The figures are the latest rising arrival at each register's clock pin, with the 5% late derate
 of the constraints and a ``BUFx2_ASAP7_75t_L`` driving the clock pin.
-``make port-clocks`` measured them on the routed database of run R13, in one
+``make port-clocks`` measured them on the routed database of run R15, in one
 session per corner with only that corner's Liberty loaded, and writes the
 table to ``build/reports_integration/port_clocks.rpt``.
 
 ====== ========== ========= ========= ========= ========= ==============
 Corner Clock      Registers  Min (ps)  Max (ps) Mean (ps) From mean (ps)
 ====== ========== ========= ========= ========= ========= ==============
-SS     apb_pclk          83      71.7      75.2      73.3            1.9
-SS     clk             2118     283.9     371.9     333.9           50.1
-TT     apb_pclk          83      52.7      56.2      54.3            1.9
-TT     clk             2118     217.0     297.6     261.1           44.1
-FF     apb_pclk          83      41.7      45.4      43.4            2.0
-FF     clk             2118     180.2     256.8     220.7           40.5
+SS     apb_pclk          83      71.3      74.2      72.5            1.7
+SS     clk             2118     300.2     371.4     333.9           37.5
+TT     apb_pclk          83      52.4      55.4      53.7            1.7
+TT     clk             2118     231.6     294.8     261.0           33.8
+FF     apb_pclk          83      41.6      44.7      43.0            1.8
+FF     clk             2118     192.9     252.8     220.6           32.2
 ====== ========== ========= ========= ========= ========= ==============
 
 The specification aims the tree at 30 ps from the mean, and on ``clk`` the
-run R13 tree misses that aim. The earliest port registers sit behind the APB
-and checkpoint clock gates, and the latest are map-table registers in the
-upper part of the left leg. Sign-off holds every port register within
-58.8 ps of the mean over all registers given above, and run R13 passes that
-check at 43.5 ps.
+run R15 tree misses that aim. The earliest port registers sit under the
+tree branch nearest its root buffer, near the inner corner of the L, and the
+latest are map-table registers at the top of the left leg, whose branch
+buffers stand among the register files. Sign-off holds every port register within
+58.8 ps of the mean over all registers given above, and run R15 passes that
+check at 41.3 ps.
 
 Port budgets
 ------------
@@ -228,10 +229,9 @@ In ``shift`` every port has 4 ns against the 10 ns clock of its domain, and
 ``apb_presetn`` without a register, so the path from ``apb_presetn`` to them
 is combinational and shares one ``apb_pclk`` period with both 4 ns budgets.
 
-Run R13 meets every budget at every corner in both modes. The tightest are
-``ren_ready`` setup at SS, with 1.6 ps to spare, and hold of ``scan_in[13]``
-at SS, with 8.3 ps; inside the block, hold at FF has 4.0 ps. Give
-``ren_ready`` no more than its 530 ps.
+Run R15 meets every budget at every corner in both modes. The tightest is
+``ren_ready`` setup at SS, with 2.1 ps to spare; inside the block, hold has
+20.1 ps at SS and 4.1 ps at FF. Give ``ren_ready`` no more than its 530 ps.
 
 Connecting the units
 --------------------

@@ -193,3 +193,15 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - n/a
      - n/a
      - Port-register spread 37.4 ps after detailed route (R13: 50.0 ps); the routed repair rerouted a 76-load net after a pin swap and left setup and 25 slew misses. Change taken back
+   * - `R15 <r15_fresh_clone_signoff.rst>`_
+     - 2026-12-20
+     - Fresh clone of b18dad5, one pass
+     - ``make signoff``
+     - +2.1
+     - 0.0
+     - +4.1 at FF
+     - 0
+     - 0
+     - 69,515 routed
+     - 8,329 um² cells
+     - SIGNOFF PASS; own check clock_tree misses its 30 ps aim at 37.5 ps; balance on the global routes reached 26.2 ps on the estimate (trial)

@@ -12,40 +12,41 @@ load-store unit's data TLB.
 
 <img src="doc/images/hebe_rcu_routed.png" width="300" alt="Routed hebe_rcu: L outline, eight checkpoint macros in the left leg, eight op-record and PC macros in the lower leg">
 
-*Routed layout from run R13 (commit 1b745b3).*
+*Routed layout from run R15 (commit b18dad5).*
 
 ## Targets and results
 
-The sign-off command passes on `hebe_rcu` (run R13), but the design is
+The sign-off command passes on `hebe_rcu` (run R15), but the design is
 **not signed off**: the project's own check of the port-register clock
-arrival misses the plan's 30 ps aim by 20 ps, and the design counts as signed
-off only when the own checks pass too. The miss stands in `signoff/pending`.
+arrival misses the plan's 30 ps aim by 7.5 ps, and the design counts as
+signed off only when the own checks pass too. The miss stands in
+`signoff/pending`, with its cause and the attempts made.
 
-R13 is a clean clone of commit 81d51e5, built with `make signoff
-THREADS=7` through detailed routing, then taken through the routed repair,
-fill and GDS at commit a2a5de3 and through the sign-off command and the own
-checks at commit 1b745b3. Each later commit changed no input of an earlier
-stage, which the stage stamps confirm (see the run record).
+R15 is `make signoff THREADS=7` from a fresh clone of commit b18dad5 with an
+empty build folder, in one pass from synthesis through the sign-off command
+and the own checks (121 minutes). Later commits change records, comments and
+documents only; one of them corrects a comment in `flow/eco.tcl`, which the
+routed repair's stage stamp hashes (see the R15 record).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | +1.6 ps setup at SS, +138 ps at TT, +193 ps at FF, in `func` | R13, 1b745b3 |
-| Hold at SS, TT and FF, both modes | no negative slack | +8.3 ps at SS, +8.6 ps at TT, +4.0 ps at FF | R13, 1b745b3 |
-| Slew, capacitance, fanout | Liberty's limits | no pin over; worst slew 287 ps at SS against 320 ps | R13, 1b745b3 |
-| Port-register arrival, `clk` | within 30 ps of the mean (plan); sign-off 58.8 ps | own check 50.1 ps at SS and 40.5 ps at FF; sign-off 43.5 ps at SS | R13, 1b745b3 |
-| Sustained commit rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R13 (`+test=workload`) |
-| Sustained rename rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R13 (`+test=workload`) |
-| Mispredict report to restored map and free-list head | at most 5 cycles | 4 on the RTL and on the final netlist | R13 (`+test=mispredict`) |
-| Mispredict report to squash at the queues | at most 5 cycles | 2 on the RTL and on the final netlist | R13 (`+test=mispredict`) |
-| Box area | at most 29,500 um² | 29,488 um² (171.72 um square, L of 19,659 um²) | R13, 1b745b3 |
-| Size | about 48,000 cells as placed (plan) | 64,233 synthesized; 69,428 standard cells routed | R13, 1b745b3 |
-| Utilization over the L | 52% at floorplan | 52.4% at floorplan, 59.0% routed | R13, 1b745b3 |
-| SLVT share | at most 28% of cells | 0.8% | R13, 1b745b3 |
-| Macros | 16, N or MY, pins toward channels | 16, legal, 9 um channels | R13, 1b745b3 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals (clock nets M4 to M7), supply pins on M9 | R13, 1b745b3 |
-| Static IR drop | at most 2% per rail | 1.45% on VDD, 1.43% on VSS | R13, 1b745b3 |
-| Routing, DRC, LVS | clean | no router marker; DRC and LVS pass (register files as black boxes) | R13, 1b745b3 |
-| Power | (recorded) | 134.5 mW on the workload at TT | R13, 1b745b3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | +2.1 ps setup at SS, +127 ps at TT, +179 ps at FF, in `func` | R15, b18dad5 |
+| Hold at SS, TT and FF, both modes | no negative slack | +20.1 ps at SS, +9.5 ps at TT, +4.1 ps at FF | R15, b18dad5 |
+| Slew, capacitance, fanout | Liberty's limits | no pin over; worst slew 278 ps at SS and 306 ps at FF against 320 ps | R15, b18dad5 |
+| Port-register arrival, `clk` | within 30 ps of the mean (plan); sign-off 58.8 ps | own check 37.5 ps at SS and 32.2 ps at FF; sign-off 41.3 ps at SS | R15, b18dad5 |
+| Sustained commit rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R15 (`+test=workload`) |
+| Sustained rename rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R15 (`+test=workload`) |
+| Mispredict report to restored map and free-list head | at most 5 cycles | 4 on the RTL and on the final netlist | R15 (`+test=mispredict`) |
+| Mispredict report to squash at the queues | at most 5 cycles | 2 on the RTL and on the final netlist | R15 (`+test=mispredict`) |
+| Box area | at most 29,500 um² | 29,488 um² (171.72 um square, L of 19,659 um²) | R15, b18dad5 |
+| Size | about 48,000 cells as placed (plan) | 64,233 synthesized; 69,515 standard cells routed | R15, b18dad5 |
+| Utilization over the L | 52% at floorplan | 52.4% at floorplan, 59.0% routed | R15, b18dad5 |
+| SLVT share | at most 28% of cells | 1.5% | R15, b18dad5 |
+| Macros | 16, N or MY, pins toward channels | 16, legal, 9 um channels | R15, b18dad5 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals (clock nets M4 to M7), supply pins on M9 | R15, b18dad5 |
+| Static IR drop | at most 2% per rail | 1.45% on VDD, 1.44% on VSS | R15, b18dad5 |
+| Routing, DRC, LVS | clean | no router marker; DRC and LVS pass (register files as black boxes) | R15, b18dad5 |
+| Power | (recorded) | 134.6 mW on the workload at TT | R15, b18dad5 |
 
 The size is over the plan's estimate. The window cannot move to 96, since
 the sequence arithmetic needs a power of two, so the specification's planned
@@ -82,7 +83,7 @@ Closed:
   the project's own macro simulation models. The RTL is frozen as of commit
   82a31b8; a later change needs a reason from a report, a review or a failing
   test, named in its commit.
-- Self-checking testbench of twelve runs, 3 s together in Verilator. In R13,
+- Self-checking testbench of twelve runs, 3 s together in Verilator. In R15,
   sign-off `bench`, `coverage` (100% of lines and branches), `mutants` (27 of
   30 and 20 of 20) and `gatesim` (24 of 24 on the synthesized and the final
   netlist) pass.
@@ -90,8 +91,8 @@ Closed:
   swap and stitching (17 chains), placement, clock tree, global and detailed
   routing, the routed repair in up to three rounds, fill, GDS, the hand-off
   abstract and the hand-off views.
-- Every check of the sign-off command passes in R13 (see Release 1.0 for the
-  release run).
+- Every check of the sign-off command passes in R15, as in R13 (see Release
+  1.0 for the release run).
 - Own checks beside sign-off: `make scan-sim` flushes all 17 chains,
   `make xcheck` shows no unknown control output after reset in a four-state
   Icarus run, `make check_floorplan` holds the floorplan, SLVT and scan
@@ -101,18 +102,16 @@ Closed:
   `check_floorplan_bad`, `check_abstract_bad`, `check_views_bad`).
 
 Open:
-- Port-register clock arrival of `clk`, 50.1 ps from the mean at SS against
-  the plan's 30 ps aim (own check `clock_tree`, R13). The earliest port
-  registers, behind the APB access and counter gates and some checkpoint
-  entry gates, reach their clock 50 ps before the mean; the latest,
-  map-table registers on leaf buffers 44 to 78 um from their branch buffer,
-  38 ps after it. A buffer ahead of each early gate, with far leaves moved
-  to nearer branch buffers, brought the spread to 37.4 ps after detailed
-  routing (R14), now bound by the late side. The routed repair of that run
-  then left setup misses on a 76-load net that a pin swap had rerouted, so
-  the change is not in the flow. A trial of the repair without pin swaps
-  closed setup (+0.7 ps) and FF hold (+4.1 ps) on R14's database, with fill
-  and sign-off not run (R14 record).
+- Port-register clock arrival of `clk`, 37.5 ps from the mean at SS and
+  32.2 ps at FF against the plan's 30 ps aim (own check `clock_tree`, R15).
+  The latest port registers, at the top of the left leg, hang on leaves that
+  their branch buffers, standing among the register files, reach over up to
+  78 um of wire (32 ps at SS); the earliest sit under the branch nearest the
+  tree's root buffer. A buffer ahead of each early clock gate, with far
+  leaves moved to nearer branch buffers, took the spread from 50.1 ps (R13)
+  to 37.5 ps (R14, R15). Moving or upsizing the late branch buffers gained
+  nothing on the placement estimate, and a balance step on the global routes
+  reached 26.2 ps on the estimate but is not yet in the flow (R15 record).
 - Three mutants survive, 27 of 30 caught against a bar of 26. No port can
   show any of them at the specified clocks; the reasons stand as comments in
   `signoff/hebe_rcu.toml` (R12), since sign-off has no key that sets aside a
@@ -176,9 +175,10 @@ counts as signed off.
 Each stage saves its database under `build/` and reruns only when the
 content of its inputs changes. `THREADS` (default 7) sets the thread count of
 every OpenROAD step; runs repeat exactly only at one count. `ROUTED_REPAIR=0`
-skips the routed repair. In R13 on 7 threads, placement took 12 minutes, the
-clock tree 5, global route 9, detailed route 33, the three rounds of routed
-repair 18, 17 and 1.5, fill and GDS 3, and the sign-off command 29.
+skips the routed repair. In R15 on 7 threads, synthesis took 1.3 minutes,
+placement 10.5, the clock tree 5, global route 9.4, detailed route 30, the
+three rounds of routed repair 16, 15.5 and 1.6, fill and GDS 2.6, and the
+sign-off command about 25; the whole `make signoff` took 121 minutes.
 
 ## Test
 
