@@ -123,6 +123,24 @@ floorplan and 0.590 routed, SLVT 1.5%, 1,038 of 69,515 cells) and
 The gate delays took the early side from 50 ps (R13) to 34 ps before the
 mean at SS, and the spread is bound by the late side, 37.5 ps after it.
 
+The same pass at the final flow commit
+--------------------------------------
+
+Commit 040e7d1 corrected a comment in ``flow/eco.tcl`` (the routed repair
+had put in 8 setup buffers, not none). The routed repair's stage stamp hashes
+that file, so a clone of a later commit runs the routed repair again. To see
+that pass, R15's folder was copied with its dates, 040e7d1 pulled into the
+copy, and ``make signoff THREADS=7`` run there. It started at the changed
+stamp (``5_eco.md5 changed``, then ``5_3_eco_1``), repeated the three rounds
+line for line, and ended as above in 73 minutes::
+
+   SIGNOFF PASS hebe_rcu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff: FAIL, 5 of 6 checks passed   (clock_tree: 37.5 ps at SS, 32.2 ps at FF)
+
+``6_final.odb`` is byte for byte the same as R15's. The two SPEF files
+differ only in their ``*DATE`` line; the two GDS files differ in 810 bytes,
+which were not traced further.
+
 Hand-off views and port clocks
 ------------------------------
 

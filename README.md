@@ -25,8 +25,10 @@ signed off only when the own checks pass too. The miss stands in
 R15 is `make signoff THREADS=7` from a fresh clone of commit b18dad5 with an
 empty build folder, in one pass from synthesis through the sign-off command
 and the own checks (121 minutes). Later commits change records, comments and
-documents only; one of them corrects a comment in `flow/eco.tcl`, which the
-routed repair's stage stamp hashes (see the R15 record).
+documents only. One of them corrects a comment in `flow/eco.tcl`, which the
+routed repair's stage stamp hashes; `make signoff` at that commit, in a copy
+of R15's folder, ran the routed repair again and gave the same final
+database (see the R15 record).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
