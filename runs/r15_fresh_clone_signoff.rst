@@ -123,6 +123,14 @@ floorplan and 0.590 routed, SLVT 1.5%, 1,038 of 69,515 cells) and
 The gate delays took the early side from 50 ps (R13) to 34 ps before the
 mean at SS, and the spread is bound by the late side, 37.5 ps after it.
 
+The release run, ``signoff run signoff/hebe_rcu.toml --release -j 3 --out
+build/signoff_release/hebe_rcu``, then ran in R15's folder (commit b18dad5,
+with the ``runs/signoff.csv`` that the ``--record`` run wrote, which is the
+committed one) and ended in 40 minutes::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hebe_rcu: 30 passed; not applicable: frozen, antenna, levels, faults
+
 The same pass at the final flow commit
 --------------------------------------
 
