@@ -75,6 +75,10 @@ signed off** all the same, since the project's own port-register check is
 open (see below): `make signoff` on the same build ended with `signoff` and
 four of the five own checks passing and `clock_tree` failing at 50.1 ps.
 The release run is recorded in [the R13 record](runs/r13_signoff_view_and_routed_repair.rst).
+The same release run on the build of run R15 (commit b18dad5) ended
+`SIGNOFF PASS hebe_rcu: 30 passed` as well, with `clock_tree` at 37.5 ps
+([R15 record](runs/r15_fresh_clone_signoff.rst)); the hand-off views of
+R15 pass `make check_views`.
 
 ## What is closed and what is open
 
