@@ -205,3 +205,15 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - 69,515 routed
      - 8,329 um² cells
      - SIGNOFF PASS; own check clock_tree misses its 30 ps aim at 37.5 ps; balance on the global routes reached 26.2 ps on the estimate (trial)
+   * - `R16 <r16_balance_on_global_routes.rst>`_
+     - 2026-12-21
+     - Fresh clone of f99b0a4 (branch ``balance``)
+     - Routed repair, round 1, not finished
+     - -20.7
+     - -288.0
+     - -2.6 at FF
+     - 0
+     - 165
+     - n/a
+     - n/a
+     - Port-register spread 28.0 ps after detailed route (R15: 37.4 ps); the routed repair's first round stopped once with DRT-1231 and left 165 markers, and was still rerouting

@@ -270,5 +270,5 @@ What is still open
 
 The own check ``clock_tree`` misses the plan's 30 ps aim at 37.5 ps (SS) and
 32.2 ps (FF), and its row stays in ``signoff/pending``. The balance step
-reached the aim on the estimate only; it was not routed, and its first
-repair could not run.
+reached the aim on the estimate only here; run R16 then ran it in sessions
+of its own, ahead of the global route stage (R16 record).

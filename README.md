@@ -116,8 +116,12 @@ Open:
   tree's root buffer. A buffer ahead of each early clock gate, with far
   leaves moved to nearer branch buffers, took the spread from 50.1 ps (R13)
   to 37.5 ps (R14, R15). Moving or upsizing the late branch buffers gained
-  nothing on the placement estimate, and a balance step on the global routes
-  reached 26.2 ps on the estimate but is not yet in the flow (R15 record).
+  nothing on the placement estimate (R15 record). A balance step on the
+  global routes, each pass in a session of its own (commit f99b0a4 on the
+  branch `balance`, not in main), took the spread to 28.0 ps after detailed
+  routing in run R16, but that run's routed repair met a router stop and
+  165 markers in its first round and had not finished when this was
+  written (R16 record), so the step is not in the flow.
 - Three mutants survive, 27 of 30 caught against a bar of 26. No port can
   show any of them at the specified clocks; the reasons stand as comments in
   `signoff/hebe_rcu.toml` (R12), since sign-off has no key that sets aside a
