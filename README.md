@@ -128,6 +128,10 @@ Open:
   single mutant.
 - The Liberty models carry no on-chip variation (see the integration notes),
   and no parent design has read the abstract or the models.
+- `flow/synth_units.tcl` repeats the 24 lines of cell mapping of
+  `flow/synth.tcl` (the `duplicates` report). A shared procedure was written
+  but not committed, since it would change the synthesis script after the
+  run of record.
 
 ## Hand-off views
 
