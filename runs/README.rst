@@ -208,7 +208,7 @@ did not reach, and "not kept" a figure that was measured but has no log.
    * - `R16 <r16_balance_on_global_routes.rst>`_
      - 2026-12-21
      - Fresh clone of f99b0a4 (branch ``balance``)
-     - Routed repair, round 1, not finished
+     - Routed repair, round 1, stopped
      - -20.7
      - -288.0
      - -2.6 at FF
@@ -216,4 +216,4 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - 165
      - n/a
      - n/a
-     - Port-register spread 28.0 ps after detailed route (R15: 37.4 ps); the routed repair's first round stopped once with DRT-1231 and left 165 markers, and was still rerouting
+     - Port-register spread 28.0 ps after detailed route (R15: 37.4 ps); the routed repair's first round stopped once with DRT-1231, left 165 markers and did not reduce them in a reroute of 12,887 nets; stopped

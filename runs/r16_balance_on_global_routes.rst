@@ -82,14 +82,24 @@ end-of-line keep-outs, 6 shorts and 6 others), most of them between the
 rerouted scan-enable nets and the supply rails on M2 and M3, and the stage
 then rerouted the 12,887 nets near them.
 
-State at the time of writing
-----------------------------
+Stopped
+-------
 
-The first round of the routed repair was still rerouting the nets near its
-markers when this record was written, so R16 has no final database, no
-sign-off and no own-check figure. The balance step stays on the branch
-``balance`` (commit f99b0a4) and is not in the flow of main. What the run
-shows so far: on the extracted routes the spread meets the aim (28.0 ps),
-and setup after routing is 14.6 ps better than in R15; what it has not
-shown is a routed repair that ends with 0 markers on this tree, nor the
-spread at FF.
+::
+
+   5_3_eco_1 Routing: round 1 left 165 DRC violations
+   5_3_eco_1 Routing: round 2 reroutes 12887 nets near 165 markers
+
+The first reroute of the 12,887 nets near the markers left the same 165
+markers, so the repair was not converging, and the run was stopped in the
+second reroute, about 75 minutes into the routed repair. R16 therefore has no
+final database, no sign-off and no own-check figure, and the spread at FF was
+not measured. The balance step stays on the branch ``balance`` (commit
+f99b0a4) and is not in the flow of main.
+
+What the run shows: on the extracted routes the spread meets the aim
+(28.0 ps at SS), and setup after routing is 14.6 ps better than in R15. What
+it has not shown is a routed repair that ends with 0 markers on this tree.
+The markers sit mostly between the rerouted scan-enable nets and the supply
+rails, and the router stop was on an SI pin, which the repair's SE-net rule
+does not cover; that is where the next attempt starts.

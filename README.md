@@ -120,8 +120,8 @@ Open:
   global routes, each pass in a session of its own (commit f99b0a4 on the
   branch `balance`, not in main), took the spread to 28.0 ps after detailed
   routing in run R16, but that run's routed repair met a router stop and
-  165 markers in its first round and had not finished when this was
-  written (R16 record), so the step is not in the flow.
+  165 markers in its first round, did not reduce them, and was stopped
+  (R16 record), so the step is not in the flow.
 - Three mutants survive, 27 of 30 caught against a bar of 26. No port can
   show any of them at the specified clocks; the reasons stand as comments in
   `signoff/hebe_rcu.toml` (R12), since sign-off has no key that sets aside a
