@@ -92,7 +92,7 @@ Stopped
 
 The first reroute of the 12,887 nets near the markers left the same 165
 markers, so the repair was not converging, and the run was stopped in the
-second reroute, about 75 minutes into the routed repair. R16 therefore has no
+second reroute, about 70 minutes into the routed repair. R16 therefore has no
 final database, no sign-off and no own-check figure, and the spread at FF was
 not measured. The balance step stays on the branch ``balance`` (commit
 f99b0a4) and is not in the flow of main.
