@@ -203,6 +203,6 @@ The test command is:
 It runs the model test, the sign-off checks `lock`, `design`, `bench`,
 `mutants` and `coverage`, synthesis timing, the flow through placement with
 the floorplan check, and `signoff run --early` on the placed database.
-`.ci/run` from a clean clone of commit 8867c12 took 22 minutes, most of it in
+`.ci/run` from a clean clone of commit 9a5fc41 took 24 minutes, most of it in
 timing-driven global placement, with the function checks on 4 cores beside
 the flow on 8.
