@@ -180,7 +180,12 @@ LEAF_REACH_UM ?= 30
 # Clock gates whose port registers all arrive this much before the mean get a buffer ahead
 GATE_EARLY_PS ?= 20
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN LEAF_REACH_UM GATE_EARLY_PS
-ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT GRT_SLEW_MARGIN GRT_SETUP_MARGIN HOLD_RECOVER_PS GRT_REPAIR_ROUNDS
+# Port-register balance on the global routes: delay a tree cell whose port
+# registers all arrive this much before the mean, take out a buffer whose port
+# registers all arrive this much after it
+BALANCE_EARLY_PS ?= 15
+BALANCE_LATE_PS ?= 0
+ROUTE_SETTINGS := BALANCE_EARLY_PS BALANCE_LATE_PS ROUTE_LAYER_ADJUSTMENT GRT_SLEW_MARGIN GRT_SETUP_MARGIN HOLD_RECOVER_PS GRT_REPAIR_ROUNDS
 ECO_SETTINGS := ECO_HOLD_MARGIN ROUTED_REPAIR
 FINISH_SETTINGS := FILL_CELLS GDS_FILES
 LATE_SETTINGS := THREADS PLATFORM_DIR FUNC_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
@@ -208,11 +213,15 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.md5
 	$(call pnr_step,4_cts,$(LATE_RUN) flow/cts.tcl)
 
 # Global routing with timing repair on the global routes
+# Two passes of the port-register balance come first, each in a session of
+# its own on a global route of its own.
 $(PNR_DIR)/5_1_grt.md5: $(PNR_DIR)/4_cts.odb pnr_force
-	$(call pnr_stamp,$(PNR_DIR)/4_cts.odb flow/stage.tcl flow/layer_rc.tcl flow/grt.tcl,$(ROUTE_SETTINGS))
+	$(call pnr_stamp,$(PNR_DIR)/4_cts.odb flow/stage.tcl flow/layer_rc.tcl flow/balance.tcl flow/grt.tcl,$(ROUTE_SETTINGS))
 
 $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/5_1_grt.md5
-	$(call pnr_step,5_1_grt,$(LATE_RUN) flow/grt.tcl)
+	$(call pnr_step,5_0_balance_1,BALANCE_PASS=1 BALANCE_INPUT=4_cts BALANCE_OUTPUT=5_0_balance_1 $(LATE_RUN) flow/balance.tcl)
+	$(call pnr_step,5_0_balance_2,BALANCE_PASS=2 BALANCE_INPUT=5_0_balance_1 BALANCE_OUTPUT=5_0_balance_2 $(LATE_RUN) flow/balance.tcl)
+	$(call pnr_step,5_1_grt,GRT_INPUT=5_0_balance_2 $(LATE_RUN) flow/grt.tcl)
 
 # Detailed routing and antenna check
 $(PNR_DIR)/5_route.md5: $(PNR_DIR)/5_1_grt.odb pnr_force

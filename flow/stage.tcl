@@ -120,6 +120,35 @@ proc set_wire_models {} {
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Route globally with the layer reserves of ROUTE_LAYER_ADJUSTMENT
+# Congestion is allowed so that its report is written; with strict set, the
+# stage then stops on any overflow itself. Each session routes once: a second
+# full global route in one session aborted the tool (R15 record).
+proc route_globally {report strict} {
+  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  utl::teeStringBegin
+  global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $report \
+    -allow_congestion \
+    -verbose
+  set messages [utl::teeStringEnd]
+  set overflow -1
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
+  }
+  puts "Routing: global route overflow $overflow"
+  if {$strict && $overflow != 0} {
+    write_db $::env(PNR_DIR)/5_1_grt_failed.odb
+    utl::error FLW 20 "Global routing left an overflow of $overflow, see $report"
+  }
+  estimate_parasitics -global_routing
+}
+
 # Find the clock pins of the registers on port paths
 # Returns a dict from clock name to a list of {pin arrival}, with the latest
 # rise arrival of the pin in ps. scan_en is left out, since it reaches every
