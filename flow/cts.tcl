@@ -200,7 +200,14 @@ foreach entry $leaves {
   }
   set best $driver
   set best_distance $far
-  foreach branch [lsort -unique [dict get $branches [tree_position $driver]]] {
+  # Branches are taken in the order of their names, so that a tie in
+  # distance does not follow the addresses of the handles.
+  set names {}
+  foreach branch [dict get $branches [tree_position $driver]] {
+    lappend names [$branch getName]
+  }
+  foreach name [lsort -unique $names] {
+    set branch [$block findInst $name]
     set near [distance $leaf $branch]
     if {$near < $best_distance} {
       set best $branch

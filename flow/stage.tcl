@@ -164,8 +164,16 @@ proc port_register_clocks {} {
   set cells [concat \
     [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
     [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]]
+  # Cells are taken in the order of their names, so that the order of the
+  # entries, and the names of cells that are made from them, do not follow
+  # the addresses of the handles.
+  set by_name [dict create]
+  foreach cell $cells {
+    dict set by_name [get_full_name $cell] $cell
+  }
   set arrivals [dict create]
-  foreach cell [lsort -unique $cells] {
+  foreach name [lsort [dict keys $by_name]] {
+    set cell [dict get $by_name $name]
     foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
       set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
       if {$path ne "NULL"} {
