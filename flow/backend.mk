@@ -236,11 +236,20 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.md5
 $(PNR_DIR)/5_eco.md5: $(PNR_DIR)/5_route.odb pnr_force
 	$(call pnr_stamp,$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.spef flow/stage.tcl flow/layer_rc.tcl flow/eco.tcl,$(ECO_SETTINGS))
 
+# A round whose router stops without an access point ends with status 3 once
+# it has written its database, and routes again in a new session, up to three
+# sessions in all (flow/eco.tcl).
+eco_round = ( for session in 1 2 3; do \
+	  echo "ECO: round $(1), session $$session"; \
+	  ECO_ROUND=$(1) ECO_SESSION=$$session ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(LATE_RUN) flow/eco.tcl; status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	done; exit 3 )
+
 ifeq ($(ROUTED_REPAIR),1)
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.md5
-	$(call pnr_step,5_3_eco_1,ECO_ROUND=1 ECO_INPUT=5_route ECO_OUTPUT=5_3_eco_1 $(LATE_RUN) flow/eco.tcl)
-	$(call pnr_step,5_3_eco_2,ECO_ROUND=2 ECO_INPUT=5_3_eco_1 ECO_OUTPUT=5_3_eco_2 $(LATE_RUN) flow/eco.tcl)
-	$(call pnr_step,5_3_eco_3,ECO_ROUND=3 ECO_INPUT=5_3_eco_2 ECO_OUTPUT=5_eco $(LATE_RUN) flow/eco.tcl)
+	$(call pnr_step,5_3_eco_1,$(call eco_round,1,5_route,5_3_eco_1))
+	$(call pnr_step,5_3_eco_2,$(call eco_round,2,5_3_eco_1,5_3_eco_2))
+	$(call pnr_step,5_3_eco_3,$(call eco_round,3,5_3_eco_2,5_eco))
 else
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.md5
 	cp $(PNR_DIR)/5_route.odb $@
