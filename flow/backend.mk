@@ -180,12 +180,10 @@ LEAF_REACH_UM ?= 30
 # Clock gates whose port registers all arrive this much before the mean get a buffer ahead
 GATE_EARLY_PS ?= 20
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN LEAF_REACH_UM GATE_EARLY_PS
-# Port-register balance on the global routes: delay a tree cell whose port
-# registers all arrive this much before the mean, take out a buffer whose port
-# registers all arrive this much after it
-BALANCE_EARLY_PS ?= 15
+# Port-register balance on the global routes: take out a buffer whose port
+# registers all arrive this much after the mean (flow/balance.tcl)
 BALANCE_LATE_PS ?= 0
-ROUTE_SETTINGS := BALANCE_EARLY_PS BALANCE_LATE_PS ROUTE_LAYER_ADJUSTMENT GRT_SLEW_MARGIN GRT_SETUP_MARGIN HOLD_RECOVER_PS GRT_REPAIR_ROUNDS
+ROUTE_SETTINGS := BALANCE_LATE_PS ROUTE_LAYER_ADJUSTMENT GRT_SLEW_MARGIN GRT_SETUP_MARGIN HOLD_RECOVER_PS GRT_REPAIR_ROUNDS
 ECO_SETTINGS := ECO_HOLD_MARGIN ROUTED_REPAIR
 FINISH_SETTINGS := FILL_CELLS GDS_FILES
 LATE_SETTINGS := THREADS PLATFORM_DIR FUNC_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \

@@ -150,10 +150,11 @@ proc route_globally {report strict} {
 }
 
 # Find the clock pins of the registers on port paths
-# Returns a dict from clock name to a list of {pin arrival}, with the latest
-# rise arrival of the pin in ps. scan_en is left out, since it reaches every
-# scan flop and its budget is in the shift mode.
-proc port_register_clocks {} {
+# scan_en is left out, since it reaches every scan flop and its budget is in
+# the shift mode. The pins come in the order of their cells' names, so that
+# the order of the entries, and the names of cells that are made from them,
+# do not follow the addresses of the handles.
+proc port_register_pins {} {
   sta::worst_slack -max
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -164,47 +165,81 @@ proc port_register_clocks {} {
   set cells [concat \
     [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
     [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]]
-  # Cells are taken in the order of their names, so that the order of the
-  # entries, and the names of cells that are made from them, do not follow
-  # the addresses of the handles.
   set by_name [dict create]
   foreach cell $cells {
     dict set by_name [get_full_name $cell] $cell
   }
-  set arrivals [dict create]
+  set pins {}
   foreach name [lsort [dict keys $by_name]] {
-    set cell [dict get $by_name $name]
-    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
-      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-      if {$path ne "NULL"} {
-        set clock [get_name [lindex [get_property $pin clocks] 0]]
-        dict lappend arrivals $clock [list $pin [sta::time_sta_ui [$path arrival]]]
+    lappend pins {*}[get_pins -quiet -of_objects [dict get $by_name $name] -filter "is_register_clock"]
+  }
+  return $pins
+}
+
+# Returns a dict from clock name to a list of {pin arrival}, with the latest
+# rise arrival of each port register's clock pin over all corners, in ps.
+proc port_register_clocks {} {
+  set arrivals [dict create]
+  foreach pin [port_register_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} {
+      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      dict lappend arrivals $clock [list $pin [sta::time_sta_ui [$path arrival]]]
+    }
+  }
+  return $arrivals
+}
+
+# Returns a dict from clock name to a list of {pin {corner arrival ...}}, with
+# the latest rise arrival of each port register's clock pin in each corner, in
+# ps. A path's tag names its corner.
+proc port_register_corners {} {
+  set arrivals [dict create]
+  foreach pin [port_register_pins] {
+    set latest [dict create]
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\d+ (\S+) } [$path tag] -> corner]} {
+        error "port_register_corners: no corner in the tag [$path tag] at [get_full_name $pin]"
       }
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {![dict exists $latest $corner] || $arrival > [dict get $latest $corner]} {
+        dict set latest $corner $arrival
+      }
+    }
+    $paths finish
+    if {[dict size $latest] > 0} {
+      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      dict lappend arrivals $clock [list $pin $latest]
     }
   }
   return $arrivals
 }
 
 # Report clock arrival at the registers on port paths
-# Sign-off holds those registers within 30 ps of their clock's mean arrival, so
-# the spread of each clock is printed against that aim.
+# The project's clock tree check holds those registers within 30 ps of their
+# clock's mean arrival at SS and at FF, so the spread of each clock is printed
+# in each corner against that aim.
 proc report_tree {name} {
   set reports $::env(PNR_DIR)/reports
   file mkdir $reports
-  set arrivals [port_register_clocks]
+  set arrivals [port_register_corners]
   tee -file $reports/${name}_clock.rpt -quiet {report_clock_skew -digits 1}
   tee -file $reports/${name}_clock.rpt -append -quiet {report_clock_latency -digits 1}
   dict for {clock entries} $arrivals {
-    set times {}
-    foreach entry $entries {
-      lappend times [lindex $entry 1]
+    foreach corner {ss ff} {
+      set times {}
+      foreach entry $entries {
+        lappend times [dict get [lindex $entry 1] $corner]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set early [tcl::mathfunc::min {*}$times]
+      set late [tcl::mathfunc::max {*}$times]
+      set spread [expr {max($late - $mean, $mean - $early)}]
+      puts [format "Clock: %s at %s, %d port registers, insertion %.1f to %.1f ps (mean %.1f), %.1f ps from the mean against an aim of 30 ps" \
+        $clock [string toupper $corner] [llength $times] $early $late $mean $spread]
     }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set early [tcl::mathfunc::min {*}$times]
-    set late [tcl::mathfunc::max {*}$times]
-    set spread [expr {max($late - $mean, $mean - $early)}]
-    puts [format "Clock: %s, %d port registers, insertion %.1f to %.1f ps (mean %.1f), %.1f ps from the mean against an aim of 30 ps" \
-      $clock [llength $times] $early $late $mean $spread]
   }
 }
 
