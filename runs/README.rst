@@ -216,4 +216,16 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - 165
      - n/a
      - n/a
-     - Port-register spread 28.0 ps after detailed route (R15: 37.4 ps); the routed repair's first round stopped once with DRT-1231, left 165 markers and did not reduce them in a reroute of 12,887 nets; stopped
+     - Port-register spread 28.0 ps after detailed route (R15: 37.4 ps); the routed repair's first round stopped once with DRT-1231, left 165 markers and did not reduce them in a reroute of 12,887 nets; stopped. Afterwards, the repair of e465a59 on its routed database routed clean in a second session, at 27.9 ps at SS and 33.3 ps at FF
+   * - `R17 <r17_routed_repair_sessions.rst>`_
+     - 2026-12-21
+     - Fresh clone of 54aff4c to detailed route, then e465a59
+     - ``make signoff``
+     - +6.8
+     - 0.0
+     - +3.3 at FF
+     - 0
+     - 0
+     - 69,306 routed
+     - 8,317 um² cells
+     - SIGNOFF PASS; own check clock_tree 28.3 ps at SS but 34.1 ps at FF. The routed repair routed clean in its first session

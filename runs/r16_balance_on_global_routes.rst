@@ -103,3 +103,56 @@ it has not shown is a routed repair that ends with 0 markers on this tree.
 The markers sit mostly between the rerouted scan-enable nets and the supply
 rails, and the router stop was on an SI pin, which the repair's SE-net rule
 does not cover; that is where the next attempt starts.
+
+Afterwards: the routed repair of commit e465a59 on R16's routed database
+-----------------------------------------------------------------------
+
+R16's ``5_route.odb`` and ``5_route.spef`` were copied to a folder of their
+own and the three repair rounds were run on them with the flow files of
+commit e465a59 at 8 threads. No earlier stage was run again, so this is a
+trial of the repair stage, not a run of the flow.
+
+First, two detailed routes of the database that round 1 had written before
+routing (``5_3_eco_1_placed.odb``), each in a new session at 7 threads:
+
+- routed as it was, the router stopped with the same DRT-1231 at
+  ``u_free_list.entry_bank[3].entries[208]_reg/SI``, in the third pass, as
+  in R16. No new or resized cell stands within 8 um of that flop;
+- with the wires of the 227 nets around that flop removed first, as R16's
+  retry had done, it ended with 0 markers (3,987, 360, 161, 6 and 0 after
+  its passes).
+
+R16's second attempt had run in the session of the stopped one and ended
+with 165 markers, the count that the stopped run had shown when it stopped,
+which no later pass changed. Commit e465a59 therefore writes the database
+and ends the session with status 3 after a DRT-1231, and make routes it
+again in a new session (up to three). With it:
+
+::
+
+   5_3_eco_1 ECO: round 1, session 1
+   5_3_eco_1 ECO: round 1 starts at setup -20.7 ps, hold -2.6 ps and 0 slew violations
+   5_3_eco_1 [ERROR DRT-1231] Pin u_free_list.entry_bank\[3\].entries\[208\]_reg/SI does not have access point
+   5_3_eco_1 ECO: round 1, session 2
+   5_3_eco_1 Routing: detailed route left 0 DRC violations
+   5_3_eco_1 Timing: setup WNS 2.9 ps, TNS 0.0 ps at SS, hold WNS 15.0 ps at SS and 4.0 ps at FF, extracted after repair round 1
+   5_3_eco_1 Clock: clk, 2118 port registers, insertion 310.2 to 358.7 ps (mean 330.8), 27.9 ps from the mean against an aim of 30 ps
+   5_3_eco_2 ECO: round 2 has nothing to repair
+   5_3_eco_3 ECO: round 3 has nothing to repair
+
+Round 1 took 35 minutes with both sessions. The project's clock tree check
+(``scripts/check_clock_tree.tcl``) on the repaired database and its SPEF
+then gave:
+
+::
+
+   ok   clk at SS, 2118 port registers, insertion 310.2 to 358.7 ps (mean 330.8), 27.9 ps from the mean against an aim of 30 ps
+   FAIL clk at FF, 2118 port registers, insertion 194.9 to 250.4 ps (mean 217.2), 33.3 ps from the mean against an aim of 30 ps
+
+The balance had looked at SS only. The latest port registers at both
+corners are those on the north leaves of ``clkbuf_5_14`` and
+``clkbuf_5_15``, 25 to 28 ps after the mean at SS but 31 to 33 ps at FF,
+since the wires from those branch buffers to their leaves weigh more
+against the faster cells; the earliest are a few gated registers, 21 to
+22 ps before the mean at FF. At FF the mean lay 5.5 ps before the middle
+of the range. R17 and R18 take this up.
