@@ -133,10 +133,12 @@ if {$session > 1} {
   # again whole. On R14's routed database this repair closed setup with 8
   # buffers (5 rebuffered nets, 3 load splits) and 13 resized cells, whose nets
   # routed to 0 markers. Hold buffers keep the setup margin of every path that
-  # they are put on.
+  # they are put on. Buffer removal is left out: in R18's round 2 the tool
+  # crashed (signal 11) while it weighed taking out a buffer on the routed
+  # database, after makeBufferedNet had failed for eight drivers (RSZ-0075).
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -repair_tns 100 -max_passes 10
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
 
   # Legalize the new and resized cells alone
