@@ -150,7 +150,7 @@ Status
 
 The status below rests only on the recorded runs. A passing bench run shows
 the cases that the run drives, with the project's own macro models. In run
-R15 sign-off ran the twelve bench runs on the RTL (``bench``) and on the
+R18 sign-off ran the twelve bench runs on the RTL (``bench``) and on the
 synthesized and final netlists (``gatesim``, 24 of 24), on the final
 database of the block.
 
@@ -163,45 +163,46 @@ database of the block.
      - Evidence
    * - 1
      - Covering runs pass
-     - ``mispredict`` and ``workload`` pass in runs R03, R13 and R15, in R13
-       and R15 also on the final netlist.
+     - ``mispredict`` and ``workload`` pass in runs R03, R13, R15 and R18, in
+       R13, R15 and R18 also on the final netlist.
    * - 2
      - Covering run passes
-     - ``mispredict`` passes in runs R03, R13 and R15, in R13 and R15 also
-       on the final netlist.
+     - ``mispredict`` passes in runs R03, R13, R15 and R18, in R13, R15
+       and R18 also on the final netlist.
    * - 3
      - Covering run passes
-     - ``mispredict`` passes in runs R03, R13 and R15, in R13 and R15 also
-       on the final netlist.
+     - ``mispredict`` passes in runs R03, R13, R15 and R18, in R13, R15
+       and R18 also on the final netlist.
    * - 4
      - Covering run passes
-     - ``exception`` passes in runs R03, R13 and R15, in R13 and R15 also
-       on the final netlist.
+     - ``exception`` passes in runs R03, R13, R15 and R18, in R13, R15
+       and R18 also on the final netlist.
    * - 5
      - Covering run passes
-     - ``exception`` passes in runs R03, R13 and R15, in R13 and R15 also
-       on the final netlist.
+     - ``exception`` passes in runs R03, R13, R15 and R18, in R13, R15
+       and R18 also on the final netlist.
    * - 6
      - Covering run passes
-     - ``stalls`` passes in runs R03, R08, R13 and R15. ``dec_ready`` is
-       driven from a flop, so no path runs from ``ren_ready`` to the
-       ``dec_ready`` port. In the sign-off timing of run R15 the worst setup
-       path of the block, +2.1 ps at SS, still starts at ``ren_ready`` and
-       runs through the rename fire logic into the map table
-       (``u_map_table.map[174]_reg``).
+     - ``stalls`` passes in runs R03, R08, R13, R15 and R18. ``dec_ready``
+       is driven from a flop, so no path runs from ``ren_ready`` to the
+       ``dec_ready`` port. In the sign-off timing of run R18 the worst setup
+       path of the block, +2.0 ps at SS, runs from an op-record register
+       file's read data into the map table (``u_map_table.map[426]_reg``);
+       at TT and FF the worst setup path starts at ``ren_ready`` and ends in
+       ``u_rename.decode_group[341]_reg`` (+125.8 and +180.1 ps).
    * - 7
      - Covering run passes
-     - The floorplan check passes in runs R05, R13 and R15, with all 16 macros legal
+     - The floorplan check passes in runs R05, R13, R15 and R18, with all 16 macros legal
        in their regions and 9 um pin channels. Region D is 51.5 um wide after
        scaling.
    * - 8
      - Covering run passes
-     - ``core_reset`` passes in runs R03, R13 and R15, in R13 and R15 also
-       on the final netlist.
+     - ``core_reset`` passes in runs R03, R13, R15 and R18, in R13, R15
+       and R18 also on the final netlist.
    * - 9
      - Covering run passes
-     - ``protocol`` passes in runs R03, R13 and R15, in R13 and R15 also
-       on the final netlist.
+     - ``protocol`` passes in runs R03, R13, R15 and R18, in R13, R15
+       and R18 also on the final netlist.
    * - 10
      - Covering run passes
      - Placed density in run R05 is A 0.55, B 0.40, C 0.50, D 0.35 and E 0.50
@@ -210,20 +211,21 @@ database of the block.
    * - 11
      - Covering check passes
      - ``make abstract check_abstract`` on the routed databases of runs R07,
-       R13 and R15 writes an L with nothing over the notch, and all six rules of the
+       R13, R15 and R18 writes an L with nothing over the notch, and all six rules of the
        read-back hold, among them the 36 ``stc_`` pins on the notch's inner
        edges. ``make check_abstract_bad`` fails on an M4 obstruction over the
        box, as it must. No parent design has read the abstract.
    * - 12
      - Covering run passes
      - The grid is connected (sign-off ``grid`` passes in runs R07, R08,
-       R10, R11, R13 and R15). With M7 and M8 straps at 21.6 um the static
-       drop was 7.7% on VDD and 7.5% on VSS (R08, R10); with both at 5.4 um
-       it is 1.45% and 1.44% against 2% (R15).
+       R10, R11, R13, R15 and R18). With M7 and M8 straps at 21.6 um the
+       static drop was 7.7% on VDD and 7.5% on VSS (R08, R10); with both at
+       5.4 um it is 1.45% and 1.41% against 2% (R18).
    * - 13
      - Covering run passes
      - ``full_window`` passes on the RTL in the sign-off bench of runs R08,
-       R13 and R15 (16 of 16 items), and on the final netlist in R13 and R15. It faults the oldest op and mispredicts on the
+       R13, R15 and R18 (16 of 16 items), and on the final netlist in R13,
+       R15 and R18. It faults the oldest op and mispredicts on the
        youngest of a full window, at commit pointers 0 and 200. With the queue
        rule replaced by a signed compare against the last kept op,
        ``full_window`` fails and the other eleven runs still pass.

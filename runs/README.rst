@@ -229,3 +229,15 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - 69,306 routed
      - 8,317 um² cells
      - SIGNOFF PASS; own check clock_tree 28.3 ps at SS but 34.1 ps at FF. The routed repair routed clean in its first session
+   * - `R18 <r18_two_corner_balance_signoff.rst>`_
+     - 2026-12-21
+     - Fresh clone of 002f887; from the routed repair on, d6cb82d
+     - ``make signoff``
+     - +2.0
+     - 0.0
+     - +4.1 at FF
+     - 0
+     - 0
+     - 69,510 routed
+     - 8,341 um² cells
+     - SIGNOFF PASS and all six own checks pass; clock_tree 17.2 ps at SS and 26.7 ps at FF. The first call stopped at a tool crash in the repair's buffer removal, which d6cb82d leaves out
