@@ -10,10 +10,9 @@ Processor" (Microprocessor Report, March 1995), and it recovers from
 per-branch checkpoints as in the section "Branches Cause Checkpoints" of the
 same article.
 
-The sign-off command passes on the block (run R15; Release 1.0 was run
-R13), but the block is not signed off, because its own check of the
-port-register clock arrival misses the plan's 30 ps aim (see Clocks). The
-figures on this page come from run R15 unless another run is named.
+The sign-off command and the project's own checks pass on the block in run
+R18, whose database is Release 2.0. The figures on this page come from run
+R18 unless another run is named.
 
 Hand-off views
 --------------
@@ -48,7 +47,7 @@ The Liberty models carry no on-chip variation. OpenROAD writes the arcs with
 the 5% cell and net derates of the SDC set aside, so ``check_views`` holds
 the model to the flat block with the derates unset on both sides, within
 10 ps. With the derates applied to the flat block only, the model is up to
-36.3 ps optimistic at SS (``ren_ready`` setup, run R15). Time the block with
+40.1 ps optimistic at SS (``ren_ready`` setup, run R18). Time the block with
 the netlist and SPEF views, or apply the same derates to the model's arcs in
 your own timing runs. The models also give only the late clock-to-output, so
 a parent that times output hold from them is optimistic by up to 8 ps at SS
@@ -84,7 +83,7 @@ Pins
 The block has 1,149 signal pins. Each group sits on the edge that faces the
 unit it talks to. Pins on the vertical edges are on M4 and pins on the
 horizontal edges are on M5, with one free track between neighbours. The
-centres below are those of the run R15 abstract, which equal run R13's.
+centres below are those of the run R18 abstract, which equal run R13's.
 
 ======================= ================================ ===== ===================== =====
 Pins                    Edge                             Layer Pin centres (um)      Count
@@ -122,17 +121,17 @@ VSS   16     8, x 5.68 to 81.28, y 1.07 to       8, x 92.08 to 167.68, y 1.07 to
 ===== ====== =================================== ===================================
 
 The straps stop short of the box edges and M9 is obstructed around them, so
-your grid reaches them from above, through V9 from Pad straps. In run R15 the
-block drew 134.6 mW in the sign-off workload at TT, about 192 mA at 0.7 V.
+your grid reaches them from above, through V9 from Pad straps. In run R18 the
+block drew 134.8 mW in the sign-off workload at TT, about 193 mA at 0.7 V.
 
 The specification limits the static drop to 2% of the supply on each rail.
 In a parent the drop of your grid and the drop inside the block add, so the
 limit is shared between the two levels. The sign-off configuration names no
 source points, so sign-off feeds each net over all of its M9 straps and holds
-every point of them at the supply. With that, the block's own drop in run R15
+every point of them at the supply. With that, the block's own drop in run R18
 was 1.45% on VDD (10.1 mV, at an op-record register file in the lower leg)
-and 1.44% on VSS (10.1 mV, at a register-file clock buffer in the left leg).
-That leaves your grid 0.55% on VDD (3.85 mV) and 0.56% on VSS (3.9 mV),
+and 1.41% on VSS (9.9 mV, at a register-file clock buffer in the left leg).
+That leaves your grid 0.55% on VDD (3.85 mV) and 0.59% on VSS (4.1 mV),
 between its supply and any point of any strap. Because the block's figure assumes every strap held at the supply
 along its whole length, connect to each strap at short intervals.
 
@@ -157,13 +156,13 @@ register, the register whose clock arrives nearest the mean arrival over all
 the block's registers (midway between early and late). Give the block's clock
 pins this mean as their insertion delay in your clock tree, so that your
 registers on these interfaces are clocked together with the reference
-register. Sign-off of run R15 measured these means.
+register. Sign-off of run R18 measured these means.
 
 ============ ========= ========= =========
 Clock        SS (ps)   TT (ps)   FF (ps)
 ============ ========= ========= =========
-``clk``      303.4     236.1     199.1
-``apb_pclk`` 65.9      49.0      39.3
+``clk``      319.2     248.1     209.0
+``apb_pclk`` 65.6      48.8      39.2
 ============ ========= ========= =========
 
 The port registers are the block's registers that an input reaches or that
@@ -171,28 +170,29 @@ drive an output. Their spread around the reference is already inside the
 block's own timing. Use the table below when you check your tree at the
 block's ports. The figures are the latest rising arrival at each register's clock pin, with the 5% late derate
 of the constraints and a ``BUFx2_ASAP7_75t_L`` driving the clock pin.
-``make port-clocks`` measured them on the routed database of run R15, in one
+``make port-clocks`` measured them on the routed database of run R18, in one
 session per corner with only that corner's Liberty loaded, and writes the
 table to ``build/reports_integration/port_clocks.rpt``.
 
 ====== ========== ========= ========= ========= ========= ==============
 Corner Clock      Registers  Min (ps)  Max (ps) Mean (ps) From mean (ps)
 ====== ========== ========= ========= ========= ========= ==============
-SS     apb_pclk          83      71.3      74.2      72.5            1.7
-SS     clk             2118     300.2     371.4     333.9           37.5
-TT     apb_pclk          83      52.4      55.4      53.7            1.7
-TT     clk             2118     231.6     294.8     261.0           33.8
-FF     apb_pclk          83      41.6      44.7      43.0            1.8
-FF     clk             2118     192.9     252.8     220.6           32.2
+SS     apb_pclk          83      70.9      74.0      72.2            1.8
+SS     clk             2118     328.4     362.7     345.5           17.2
+TT     apb_pclk          83      52.2      55.3      53.5            1.8
+TT     clk             2118     254.9     292.3     269.4           22.9
+FF     apb_pclk          83      41.4      44.7      42.8            1.8
+FF     clk             2118     214.7     254.3     227.6           26.7
 ====== ========== ========= ========= ========= ========= ==============
 
-The specification aims the tree at 30 ps from the mean, and on ``clk`` the
-run R15 tree misses that aim. The earliest port registers sit under the
-tree branch nearest its root buffer, near the inner corner of the L, and the
-latest are map-table registers at the top of the left leg, whose branch
-buffers stand among the register files. Sign-off holds every port register within
-58.8 ps of the mean over all registers given above, and run R15 passes that
-check at 41.3 ps.
+The specification aims the tree at 30 ps from the mean, and the run R18
+tree meets that aim at every corner, with 26.7 ps at FF the largest. The
+latest port registers are map-table registers at the top of the left leg,
+whose branch buffers stand among the register files; the flow delays early
+subtrees of the tree so that the mean sits between the earliest and the
+latest at SS and FF. Sign-off holds every port register within 58.8 ps of
+the mean over all registers given above, and run R18 passes that check at
+18.4, 22.7 and 27.0 ps at SS, TT and FF.
 
 Port budgets
 ------------
@@ -229,9 +229,10 @@ In ``shift`` every port has 4 ns against the 10 ns clock of its domain, and
 ``apb_presetn`` without a register, so the path from ``apb_presetn`` to them
 is combinational and shares one ``apb_pclk`` period with both 4 ns budgets.
 
-Run R15 meets every budget at every corner in both modes. The tightest is
-``ren_ready`` setup at SS, with 2.1 ps to spare; inside the block, hold has
-20.1 ps at SS and 4.1 ps at FF. Give ``ren_ready`` no more than its 530 ps.
+Run R18 meets every budget at every corner in both modes. Its tightest
+setup path at SS is inside the block, 2.0 ps, and at TT and FF it starts at
+``ren_ready`` (125.8 and 180.1 ps); inside the block, hold has 13.4 ps at SS
+and 4.1 ps at FF. Give ``ren_ready`` no more than its 530 ps.
 
 Connecting the units
 --------------------

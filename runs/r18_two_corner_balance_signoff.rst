@@ -157,3 +157,29 @@ On 7 threads: synthesis 1.5 minutes, placement 12.7, the clock tree 4.5,
 the two balance passes 3.7, global route 8.9, detailed route 29.9, the
 routed repair 20.8, 18.0 and 1.5 (second call, beside other runs), fill,
 GDS and abstract 3.1, and the sign-off command about 29 minutes.
+
+Hand-off views and port clocks
+------------------------------
+
+``make views check_views check_views_bad THREADS=4`` then built the views
+from this database and passed (``views rc=0``), beside the release run.
+With the derates unset, the Liberty models in a parent lie within 7.2 ps
+of the flat block at SS, 4.6 ps at TT and 3.1 ps at FF (largest at
+``scan_out[16]``, tolerance 10 ps); with the SDC's derates on the flat block
+only they are up to 40.1, 33.6 and 29.7 ps apart, at ``ren_ready``. The bad
+case, ``sq_trap_valid``'s clock-to-output scaled by 1.1, failed as it must
+(55.1 ps).
+
+``make port-clocks THREADS=4``, one session per corner with only that
+corner's Liberty loaded, gave the table that the integration notes quote:
+
+====== ======== ========= ======== ======== ========= ==============
+Corner Clock    Registers Min (ps) Max (ps) Mean (ps) From mean (ps)
+====== ======== ========= ======== ======== ========= ==============
+SS     apb_pclk 83        70.9     74.0     72.2      1.8
+SS     clk      2118      328.4    362.7    345.5     17.2
+TT     apb_pclk 83        52.2     55.3     53.5      1.8
+TT     clk      2118      254.9    292.3    269.4     22.9
+FF     apb_pclk 83        41.4     44.7     42.8      1.8
+FF     clk      2118      214.7    254.3    227.6     26.7
+====== ======== ========= ======== ======== ========= ==============
