@@ -183,3 +183,14 @@ TT     clk      2118      254.9    292.3    269.4     22.9
 FF     apb_pclk 83        41.4     44.7     42.8      1.8
 FF     clk      2118      214.7    254.3    227.6     26.7
 ====== ======== ========= ======== ======== ========= ==============
+
+Release run
+-----------
+
+``signoff run signoff/hebe_rcu.toml --release -j 3 --out
+build/signoff_release/hebe_rcu`` then ran in R18's folder (commit d6cb82d,
+with the ``runs/signoff.csv`` that the ``--record`` run wrote, which is the
+committed one), beside the views and a CI run, and ended in 39 minutes::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hebe_rcu: 30 passed; not applicable: frozen, antenna, levels, faults

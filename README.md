@@ -12,43 +12,43 @@ load-store unit's data TLB.
 
 <img src="doc/images/hebe_rcu_routed.png" width="300" alt="Routed hebe_rcu: L outline, eight checkpoint macros in the left leg, eight op-record and PC macros in the lower leg">
 
-*Routed layout from run R15 (commit b18dad5).*
+*Routed layout from run R18 (commits 002f887 and d6cb82d).*
 
 ## Targets and results
 
-The sign-off command passes on `hebe_rcu` (run R15), but the design is
-**not signed off**: the project's own check of the port-register clock
-arrival misses the plan's 30 ps aim by 7.5 ps, and the design counts as
-signed off only when the own checks pass too. The miss stands in
-`signoff/pending`, with its cause and the attempts made.
+The sign-off command and the project's own checks pass on `hebe_rcu` in run
+R18: `SIGNOFF PASS hebe_rcu: 29 passed`, and `scan_sim`, `xcheck`,
+`floorplan`, `clock_tree` and `abstract` pass. `signoff/pending` is empty.
 
-R15 is `make signoff THREADS=7` from a fresh clone of commit b18dad5 with an
-empty build folder, in one pass from synthesis through the sign-off command
-and the own checks (121 minutes). Later commits change records, comments and
-documents only. One of them corrects a comment in `flow/eco.tcl`, which the
-routed repair's stage stamp hashes; `make signoff` at that commit, in a copy
-of R15's folder, ran the routed repair again and gave the same final
-database (see the R15 record).
+R18 ran in a fresh clone of commit 002f887 with an empty build folder.
+`make signoff THREADS=7` ran from synthesis through detailed routing and the
+first round of the routed repair, and stopped in the second round, where
+the tool crashed (signal 11) in the setup repair's buffer removal. Commit
+d6cb82d leaves that move out; after a fast-forward to it, which changes no
+input of an earlier stage, `make signoff THREADS=7` in the same folder
+started again at the routed repair and ran to the end of the own checks.
+The two calls took 81 and 80 minutes. Later commits change
+records and documents only. See the [R18 record](runs/r18_two_corner_balance_signoff.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | +2.1 ps setup at SS, +127 ps at TT, +179 ps at FF, in `func` | R15, b18dad5 |
-| Hold at SS, TT and FF, both modes | no negative slack | +20.1 ps at SS, +9.5 ps at TT, +4.1 ps at FF | R15, b18dad5 |
-| Slew, capacitance, fanout | Liberty's limits | no pin over; worst slew 278 ps at SS and 306 ps at FF against 320 ps | R15, b18dad5 |
-| Port-register arrival, `clk` | within 30 ps of the mean (plan); sign-off 58.8 ps | own check 37.5 ps at SS and 32.2 ps at FF; sign-off 41.3 ps at SS | R15, b18dad5 |
-| Sustained commit rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R15 (`+test=workload`) |
-| Sustained rename rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R15 (`+test=workload`) |
-| Mispredict report to restored map and free-list head | at most 5 cycles | 4 on the RTL and on the final netlist | R15 (`+test=mispredict`) |
-| Mispredict report to squash at the queues | at most 5 cycles | 2 on the RTL and on the final netlist | R15 (`+test=mispredict`) |
-| Box area | at most 29,500 um² | 29,488 um² (171.72 um square, L of 19,659 um²) | R15, b18dad5 |
-| Size | about 48,000 cells as placed (plan) | 64,233 synthesized; 69,515 standard cells routed | R15, b18dad5 |
-| Utilization over the L | 52% at floorplan | 52.4% at floorplan, 59.0% routed | R15, b18dad5 |
-| SLVT share | at most 28% of cells | 1.5% | R15, b18dad5 |
-| Macros | 16, N or MY, pins toward channels | 16, legal, 9 um channels | R15, b18dad5 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals (clock nets M4 to M7), supply pins on M9 | R15, b18dad5 |
-| Static IR drop | at most 2% per rail | 1.45% on VDD, 1.44% on VSS | R15, b18dad5 |
-| Routing, DRC, LVS | clean | no router marker; DRC and LVS pass (register files as black boxes) | R15, b18dad5 |
-| Power | (recorded) | 134.6 mW on the workload at TT | R15, b18dad5 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | +2.0 ps setup at SS, +125.8 ps at TT, +180.1 ps at FF, in `func` | R18, 002f887 + d6cb82d |
+| Hold at SS, TT and FF, both modes | no negative slack | +13.4 ps at SS, +6.9 ps at TT, +4.1 ps at FF | R18, 002f887 + d6cb82d |
+| Slew, capacitance, fanout | Liberty's limits | no pin over; worst slew 281 ps at SS and 278 ps at FF against 320 ps | R18, 002f887 + d6cb82d |
+| Port-register arrival, `clk` | within 30 ps of the mean (plan); sign-off 58.8 ps | own check 17.2 ps at SS and 26.7 ps at FF; sign-off 18.4, 22.7 and 27.0 ps at SS, TT and FF | R18, 002f887 + d6cb82d |
+| Sustained commit rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R18 (`+test=workload`) |
+| Sustained rename rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R18 (`+test=workload`) |
+| Mispredict report to restored map and free-list head | at most 5 cycles | 4 on the RTL and on the final netlist | R18 (`+test=mispredict`) |
+| Mispredict report to squash at the queues | at most 5 cycles | 2 on the RTL and on the final netlist | R18 (`+test=mispredict`) |
+| Box area | at most 29,500 um² | 29,488 um² (171.72 um square, L of 19,659 um²) | R18, 002f887 + d6cb82d |
+| Size | about 48,000 cells as placed (plan) | 64,233 synthesized; 69,510 standard cells routed | R18, 002f887 + d6cb82d |
+| Utilization over the L | 52% at floorplan | 52.4% at floorplan, 59.1% routed | R18, 002f887 + d6cb82d |
+| SLVT share | at most 28% of cells | 1.6% | R18, 002f887 + d6cb82d |
+| Macros | 16, N or MY, pins toward channels | 16, legal, 9 um channels | R18, 002f887 + d6cb82d |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals (clock nets M4 to M7), supply pins on M9 | R18, 002f887 + d6cb82d |
+| Static IR drop | at most 2% per rail | 1.45% on VDD, 1.41% on VSS | R18, 002f887 + d6cb82d |
+| Routing, DRC, LVS | clean | no router marker; DRC and LVS pass (register files as black boxes) | R18, 002f887 + d6cb82d |
+| Power | (recorded) | 134.8 mW on the workload at TT | R18, 002f887 + d6cb82d |
 
 The size is over the plan's estimate. The window cannot move to 96, since
 the sequence arithmetic needs a power of two, so the specification's planned
@@ -63,22 +63,21 @@ that rests on them is an estimate.
 Runs are recorded in [runs/](runs/README.rst). Figures marked with a run name
 come from that run only.
 
-## Release 1.0
+## Releases
 
-`signoff run signoff/hebe_rcu.toml --release` on the build of run R13, at
-commit 1b745b3, ended:
+Release 2.0 is the database of run R18 and its hand-off views, the first
+that is signed off. `signoff run signoff/hebe_rcu.toml --release -j 3` on
+R18's build, at commit d6cb82d, ended:
 
     SIGNOFF PASS hebe_rcu: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.0 is that database and its hand-off views. The block is **not
-signed off** all the same, since the project's own port-register check is
-open (see below): `make signoff` on the same build ended with `signoff` and
-four of the five own checks passing and `clock_tree` failing at 50.1 ps.
-The release run is recorded in [the R13 record](runs/r13_signoff_view_and_routed_repair.rst).
-The same release run on the build of run R15 (commit b18dad5) ended
-`SIGNOFF PASS hebe_rcu: 30 passed` as well, with `clock_tree` at 37.5 ps
-([R15 record](runs/r15_fresh_clone_signoff.rst)); the hand-off views of
-R15 pass `make check_views`.
+R18's hand-off views pass `make check_views` (R18 record).
+
+Release 1.0 was the database of run R13 (commit 1b745b3), whose release run
+ended `SIGNOFF PASS hebe_rcu: 30 passed`, but which was not signed off:
+the own check `clock_tree` failed at 50.1 ps ([R13 record](runs/r13_signoff_view_and_routed_repair.rst)).
+The same release run on the build of run R15 (commit b18dad5) passed as
+well, with `clock_tree` at 37.5 ps ([R15 record](runs/r15_fresh_clone_signoff.rst)).
 
 ## What is closed and what is open
 
@@ -89,7 +88,7 @@ Closed:
   the project's own macro simulation models. The RTL is frozen as of commit
   82a31b8; a later change needs a reason from a report, a review or a failing
   test, named in its commit.
-- Self-checking testbench of twelve runs, 3 s together in Verilator. In R15,
+- Self-checking testbench of twelve runs, 3 s together in Verilator. In R18,
   sign-off `bench`, `coverage` (100% of lines and branches), `mutants` (27 of
   30 and 20 of 20) and `gatesim` (24 of 24 on the synthesized and the final
   netlist) pass.
@@ -97,8 +96,25 @@ Closed:
   swap and stitching (17 chains), placement, clock tree, global and detailed
   routing, the routed repair in up to three rounds, fill, GDS, the hand-off
   abstract and the hand-off views.
-- Every check of the sign-off command passes in R15, as in R13 (see Release
-  1.0 for the release run).
+- Every check of the sign-off command passes in R18, as in R13, R15 and R17
+  (see Releases for the release runs).
+- Port-register clock arrival of `clk`: 17.2 ps from the mean at SS and
+  26.7 ps at FF against the plan's 30 ps aim (own check `clock_tree`,
+  R18). The latest port registers, at the top of the left leg, hang on
+  leaves that their branch buffers, standing among the register files, reach
+  over up to 78 um of wire. A buffer ahead of each early clock gate, with
+  far leaves moved to nearer branch buffers, took the spread from 50.1 ps
+  (R13) to 37.5 ps (R14, R15). A balance step on the global routes, in two
+  passes of their own before the global route stage (`flow/balance.tcl`),
+  then takes out buffers above late subtrees and delays early ones. Judged
+  at SS alone it met the aim at SS and missed it at FF, 28.3 and 34.1 ps in
+  R17, since the late tail is wire, which weighs more against the faster
+  cells at FF. It now delays the subtrees, one at a time, that lower the
+  larger of the two corners' spreads most (R17 and R18 records).
+- In R17 and R18 every round of the routed repair ended with 0 router
+  markers. Where the router stops without an access point on a kept pin (DRT-1231), the round
+  writes its database and routes again in a new session; routed again in
+  the same session, R16's repair had kept 165 markers (R16 record).
 - Own checks beside sign-off: `make scan-sim` flushes all 17 chains,
   `make xcheck` shows no unknown control output after reset in a four-state
   Icarus run, `make check_floorplan` holds the floorplan, SLVT and scan
@@ -108,30 +124,25 @@ Closed:
   `check_floorplan_bad`, `check_abstract_bad`, `check_views_bad`).
 
 Open:
-- Port-register clock arrival of `clk`, 37.5 ps from the mean at SS and
-  32.2 ps at FF against the plan's 30 ps aim (own check `clock_tree`, R15).
-  The latest port registers, at the top of the left leg, hang on leaves that
-  their branch buffers, standing among the register files, reach over up to
-  78 um of wire (32 ps at SS); the earliest sit under the branch nearest the
-  tree's root buffer. A buffer ahead of each early clock gate, with far
-  leaves moved to nearer branch buffers, took the spread from 50.1 ps (R13)
-  to 37.5 ps (R14, R15). Moving or upsizing the late branch buffers gained
-  nothing on the placement estimate (R15 record). A balance step on the
-  global routes, each pass in a session of its own (commit f99b0a4 on the
-  branch `balance`, not in main), took the spread to 28.0 ps after detailed
-  routing in run R16, but that run's routed repair met a router stop and
-  165 markers in its first round, did not reduce them, and was stopped
-  (R16 record), so the step is not in the flow.
+- R18 ran in two make calls, with the flow of d6cb82d from the routed repair
+  on. A single `make signoff` from a fresh clone of d6cb82d or later has not
+  been run. The stages before the routed repair have the same inputs at both
+  commits, and the balance and the first repair round repeated line for
+  line between runs (R18 record), but that is not the same as one pass.
 - Three mutants survive, 27 of 30 caught against a bar of 26. No port can
   show any of them at the specified clocks; the reasons stand as comments in
   `signoff/hebe_rcu.toml` (R12), since sign-off has no key that sets aside a
   single mutant.
 - The Liberty models carry no on-chip variation (see the integration notes),
   and no parent design has read the abstract or the models.
-- `flow/synth_units.tcl` repeats the 24 lines of cell mapping of
-  `flow/synth.tcl` (the `duplicates` report). A shared procedure was written
-  but not committed, since it would change the synthesis script after the
-  run of record.
+- The `duplicates` report lists repeated code that was not taken into
+  shared procedures, since that would change the scripts after the run of
+  record: `flow/synth_units.tcl` repeats the 24 lines of cell mapping of
+  `flow/synth.tcl`, and `flow/balance.tcl` repeats the buffer insertion of
+  `flow/cts.tcl` (9 lines) and the buffer removal of `flow/grt.tcl`
+  (9 lines).
+- The routed repair's setup pass runs without buffer removal, since that
+  move crashed the tool (signal 11) on R18's routed database in round 2.
 
 ## Hand-off views
 
@@ -176,8 +187,8 @@ counts as signed off.
 | `make place` | Floorplan, power grid, scan swap, placement and the timing report |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-withdrawn` | Shows that a design using the withdrawn macro fails to build |
-| `make cts grt route finish` | Clock tree, global and detailed routing, fill, final netlist and GDS |
-| `make eco` | Routed repair in up to three rounds on the extracted wires |
+| `make cts grt route finish` | Clock tree, port-register balance and global routing, detailed routing, fill, final netlist and GDS |
+| `make eco` | Routed repair in up to three rounds on the extracted wires, each routed again in a new session after a router stop |
 | `make abstract check_abstract` | Hand-off LEF of the L and its read-back check |
 | `make views check_views` | Hand-off views in `build/views` and the check of the Liberty models against the flat block |
 | `make signoff` | Builds everything to GDS, then runs the whole `signoff run` with `--record` and the own checks, with a summary in `build/signoff_full/summary.txt` |
@@ -189,10 +200,11 @@ counts as signed off.
 Each stage saves its database under `build/` and reruns only when the
 content of its inputs changes. `THREADS` (default 7) sets the thread count of
 every OpenROAD step; runs repeat exactly only at one count. `ROUTED_REPAIR=0`
-skips the routed repair. In R15 on 7 threads, synthesis took 1.3 minutes,
-placement 10.5, the clock tree 5, global route 9.4, detailed route 30, the
-three rounds of routed repair 16, 15.5 and 1.6, fill and GDS 2.6, and the
-sign-off command about 25; the whole `make signoff` took 121 minutes.
+skips the routed repair. In R18 on 7 threads, synthesis took 1.5 minutes,
+placement 12.7, the clock tree 4.5, the two balance passes 3.7, global
+route 8.9, detailed route 29.9, the three rounds of routed repair 20.8, 18.0 and 1.5,
+fill, GDS and abstract 3.1, and the sign-off command about 29
+minutes.
 
 ## Test
 
@@ -203,6 +215,6 @@ The test command is:
 It runs the model test, the sign-off checks `lock`, `design`, `bench`,
 `mutants` and `coverage`, synthesis timing, the flow through placement with
 the floorplan check, and `signoff run --early` on the placed database.
-`.ci/run` from a clean clone of commit 9a5fc41 took 24 minutes, most of it in
-timing-driven global placement, with the function checks on 4 cores beside
-the flow on 8.
+`.ci/run` from a clean clone of commit e4b8bf7 passed in 18 minutes, most of
+it in timing-driven global placement, with the function checks on 4 cores
+beside the flow on 8.
