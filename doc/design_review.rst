@@ -5,6 +5,9 @@ The plan was reviewed against the requirements before design work began.
 Each reviewer hunted one kind of fault (ordinary operation, limits and
 errors, budgets) and reported only faults shown with a concrete failing
 case. The plan was then fixed, and the specification carries every fix.
+The ``SINGLE_COMMIT`` control bit, added after release 2.0, was reviewed in
+the same way against the requirements and the interface before its RTL was
+written (findings 14 and 15), and its fixes are in both documents.
 
 The last column names the testbench run or the flow step that must show the
 fix. The reference model's own checks (``tests/test_model.py``) exercise the
@@ -140,10 +143,50 @@ The status of each finding is given after the table.
        ``(s - sq_seq) mod 256 < 128``, which is exact with at most 128 live
        ops.
      - Bench run ``full_window``
+   * - 14
+     - The cycle from which a ``CTRL`` write takes effect could not be placed
+       from the ports
+     - Four done stores wait at the commit pointer in every cycle, and
+       ``CTRL`` is written with ``0x6``. The interface named edge *w* only as
+       the edge at which the core side performs the write, at least two
+       ``apb_pclk`` cycles before ``apb_pready``, which leaves a span of about
+       17 ``clk`` cycles. The RTL puts it at the fourth ``clk`` edge after the
+       ``apb_pclk`` edge that ends the first access cycle, about 22 cycles before
+       ``apb_pready``. A testbench that applies the write to its model at
+       ``apb_pready`` expects four stores per cycle on ``stc_*`` in these
+       cycles while the block sends one, and a testbench that accepts either
+       rate cannot check that cycle *w* follows the new value.
+     - Medium
+     - The interface gives edge *w* once, for every register write, as the
+       fourth ``clk`` edge after the ``apb_pclk`` edge that ends the first
+       access cycle, or the fifth when the synchronizer resolves late in
+       silicon. The specification derives it from the crossing.
+     - The ``single_commit`` testbench run
+   * - 15
+     - An abandoned ``CTRL`` write could still set ``SINGLE_COMMIT``
+     - A write of ``0x6`` to ``CTRL`` ends its first access cycle with
+       ``apb_presetn`` high, and ``apb_presetn`` falls 1 ns later. The request
+       has already risen, so the core side loads the bit about 3 ns after the
+       fall, and ``apb_pready`` never rises. The interface said only that the
+       access is abandoned and that the bit keeps its value over an APB reset,
+       so a test of an APB reset alone with this write in flight expects the
+       bit clear, and the block sets it.
+     - Low
+     - The interface states that an abandoned write takes effect at its edge
+       *w* if ``apb_presetn`` was high at the edge that ends its first access
+       cycle, and has no effect otherwise. The specification gives the reason.
+     - The ``single_commit`` testbench run, with a ``CTRL`` write in flight
+       when ``apb_presetn`` falls
 
 The bench runs ``apb_reset``, ``apb``, ``storm`` and ``random`` (seeds 1 and
 2) are not tied to a single finding. Every bench run applies the queue rule of
 finding 13 at each squash and compares it with the window order.
+
+The review of ``SINGLE_COMMIT`` also worked through a write in the cycle of a
+four-op commit, the bit set with an exception behind done ops, a change
+during a mispredict restore and during an exception walk, the read-back, each
+reset alone, ``stc_*`` and ``COMMITS`` around the change, and the bit clear.
+It found no other fault.
 
 Status
 ------
@@ -229,6 +272,14 @@ database of the block.
        youngest of a full window, at commit pointers 0 and 200. With the queue
        rule replaced by a signed compare against the last kept op,
        ``full_window`` fails and the other eleven runs still pass.
+   * - 14
+     - Covering run not yet run
+     - The ``single_commit`` run is not yet written, and no recorded run
+       covers the change.
+   * - 15
+     - Covering run not yet run
+     - The ``single_commit`` run is not yet written, and no recorded run
+       covers the change.
 
 After the review, the mispredict restore moved from edge 3 to edge 4, and the
 first correct-path group from edge 4 to edge 5. The spare cycle of the

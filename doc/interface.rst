@@ -177,6 +177,14 @@ APB3 slave on ``apb_pclk``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
 crosses to the core clock and back. ``apb_prdata`` is zero except in the
 cycle that ends a read without error.
 
+A write takes effect at edge *w*, the fourth rising edge of ``clk`` after the
+``apb_pclk`` edge that ends the first cycle of its access phase (the first
+cycle with ``apb_psel`` and ``apb_penable`` high). A ``clk`` edge at the same
+instant as that ``apb_pclk`` edge does not count. The RTL always gives the
+fourth edge, but in silicon the request synchronizer can resolve one edge
+late and make it the fifth. Edge *w* lies at least two ``apb_pclk`` cycles
+before the cycle in which ``apb_pready`` ends the write.
+
 Addresses are decoded on all 12 bits. The APB outputs are forced low while
 ``apb_presetn`` is low, in the same cycle, so no access ends in the first
 cycle of an APB reset. They are the only outputs that are not driven
@@ -269,6 +277,24 @@ after its commit cycle. A committed op whose report arrived in cycle *n* is
 committed in cycle *n+2* at the earliest. The committed op count is added to
 the ``COMMITS`` counter.
 
+While the ``SINGLE_COMMIT`` bit of ``CTRL`` is set, only the op at the
+commit pointer can commit in a cycle, and it commits when it is in the
+window, done and without exception, as it would with the bit clear. A write
+to ``CTRL`` loads the register at its edge *w* (see APB), and the commit of
+cycle *w* is the first to follow the new value. Ops
+committed before cycle *w* are reported unchanged, so after the bit is set
+``stc_*`` can still carry up to four stores in cycle *w+1*, and from cycle
+*w+2* only slot 0 is used. An exception is still taken when the faulting op
+reaches the commit pointer, which with the bit set can be some cycles later.
+Rename, completion, the mispredict restore, the exception restore and walk,
+the squash and the counters do not read the bit, and ``stc_*`` and
+``COMMITS`` follow the commits as always. With the bit clear the block
+behaves exactly as release 2.0, cycle for cycle.
+
+If the op at the commit pointer is done, without exception, in every cycle,
+the bit set gives a commit rate of exactly 1.00 op per cycle. The testbench
+reports this figure as ``single_commit_rate``.
+
 Mispredict recovery
 ~~~~~~~~~~~~~~~~~~~
 
@@ -353,6 +379,15 @@ Two mispredicts in one cycle                              The older is taken, th
 Mispredict of an op older than one being recovered        New recovery from the older branch
 Mispredict during an exception walk                       Dropped
 Exception seen during a mispredict recovery               Taken; its squash follows the mispredict's
+``CTRL`` write at edge *w* and commits in cycle *w-1*     The commits of cycle *w-1* follow the old
+                                                          ``SINGLE_COMMIT`` and are reported unchanged.
+                                                          Cycle *w* follows the new value
+``SINGLE_COMMIT`` changed during a mispredict recovery    Restore and squash timing unchanged. Ops older
+                                                          than the branch, then the branch, commit at the
+                                                          new rate from cycle *w*
+``SINGLE_COMMIT`` changed during an exception walk        No effect on the restore or the walk, in which
+                                                          nothing commits. The first commit after the walk
+                                                          follows the bit as it then stands
 Macro read and write of one word at one edge              Never issued by the block. The memory models
                                                           return the old word
 Group presented while ``dec_ready`` is low                Not taken. After ``dec_flush`` decode presents
@@ -375,7 +410,9 @@ Offset      Name          Access Fields
 =========== ============= ====== ======================================================
 ``0x000``   ``ID``        RO     ``0x48524355``
 ``0x004``   ``CTRL``      RW     bit 0 ``HOLD``: rename holds, ``dec_ready`` low.
-                                 bit 1 ``COUNT_EN``: counters count. Reset ``0x2``
+                                 bit 1 ``COUNT_EN``: counters count.
+                                 bit 2 ``SINGLE_COMMIT``: at most one op commits per
+                                 cycle. Reset ``0x2``
 ``0x008``   ``STATUS``    RW1C   bit 0 ``MULTI_BRANCH`` (sticky, write 1 to clear).
                                  bit 8 ``EMPTY`` (window empty, read-only).
                                  bit 9 ``RECOVERY`` (recovery or walk, read-only)
@@ -399,7 +436,8 @@ Resets
 ------
 
 ``rst_n`` resets the core domain: map table, free list, checkpoints,
-window, scoreboard, rename registers, counters and ``CTRL``. The block sees
+window, scoreboard, rename registers, counters and ``CTRL`` (to ``0x2``, so
+``SINGLE_COMMIT`` is clear). The block sees
 it two cycles late, through a reset pipeline. From the third cycle after
 ``rst_n`` falls until two cycles after it rises, ``dec_ready``, ``ren_valid``, ``sq_valid``,
 ``sq_trap_valid``, ``stc_valid`` and ``dec_flush`` are low and completion
@@ -409,10 +447,15 @@ core reset ends with ``apb_pslverr`` and has no effect; the APB side is not
 reset.
 
 ``apb_presetn`` resets the APB side of the crossing and, through a
-synchronizer, the core-side end of it. It does not touch ``CTRL`` or any
-other core state, so the core runs on with its last configuration. While
+synchronizer, the core-side end of it. It resets neither ``CTRL``
+(``SINGLE_COMMIT`` included) nor any other core state, so the core
+runs on with its last configuration. While
 ``apb_presetn`` is low ``apb_pready`` is low. An access in flight when
-``apb_presetn`` falls is abandoned.
+``apb_presetn`` falls is abandoned, and ``apb_pready`` does not rise for it.
+An abandoned write still takes effect at its edge *w* if ``apb_presetn`` was
+high at the ``apb_pclk`` edge that ends the first cycle of its access phase,
+even when edge *w* comes after ``apb_presetn`` has fallen. Otherwise it has
+no effect.
 
 An access started in the first cycle after either reset ends completes
 normally (with ``apb_pslverr`` if the core is still in its reset pipeline).

@@ -137,6 +137,16 @@ that is outside the window in cycle 1 is dropped and counted in ``STALE``.
 When two ports report one sequence number in one cycle, the higher port is
 recorded.
 
+While ``SINGLE_COMMIT`` is set, the run is cut to its first op. The bit is a
+third ``CTRL`` flop in ``rcu_apb``, beside ``HOLD`` and ``COUNT_EN``, loaded
+by the core-side write and cleared by the core reset only. ``rcu_commit``
+reads it in the cycle of the decision, so a write that loads it at edge *w*
+governs the decision of cycle *w*. Ops decided earlier are retired at the
+following edges as in the table above. Exception detection still looks only
+at the op at the commit pointer, and the mispredict restore and the
+exception walk do not read the bit. With the bit clear the decision is that
+of release 2.0.
+
 Mispredict recovery
 ~~~~~~~~~~~~~~~~~~~
 
@@ -261,8 +271,19 @@ The APB crossing is a four-phase request and acknowledge through
 synchronized ``apb_presetn``, not by ``rst_n``. It decides the outcome of
 each access in the core domain and acknowledges with an error bit, without
 any effect, while the core is in reset. A core reset alone therefore never
-repeats or half-completes an access. An APB reset alone leaves ``CTRL`` and
-all core state as they are.
+repeats or half-completes an access. A write loads its register at the
+``clk`` edge at which the acknowledge rises, one cycle after the core side
+captures the request. Counted from the ``apb_pclk`` edge at which the request
+rises, that is the fourth ``clk`` edge (two for the request synchronizer, one
+to capture, one to write), which is edge *w* of the Hebe-RCU interface. The
+acknowledge then passes the two-flop synchronizer
+and one more ``apb_pclk`` flop, so the new value is in place at least two
+``apb_pclk`` cycles before the cycle in which ``apb_pready`` ends the write.
+An APB reset alone leaves ``CTRL`` and all core state as they are. It does
+not stop a write whose request has already risen, because the synchronized
+reset reaches the core side at least one ``apb_pclk`` cycle and two ``clk``
+edges after the request, and the write needs only four or five ``clk``
+edges. Such a write takes effect although the access is abandoned.
 
 ``apb_presetn`` is registered on ``apb_pclk`` before it enters its
 synchronizer. The port then keeps its 4 ns APB budget, and the crossing
