@@ -76,8 +76,8 @@ check-withdrawn: $(PLATFORM_DIR)/platform.done
 
 # Continuous integration
 # The function checks and the flow run side by side under make -j2, on 4 and 8 cores.
-.PHONY: test-function test-model test-flow
-test: test-model test-function test-flow
+.PHONY: test-function test-model test-flow test-eco
+test: test-model test-function test-flow test-eco
 
 test-model:
 	@echo "test-model: reference model"
@@ -91,6 +91,16 @@ test-model:
 test-function:
 	@echo "test-function: lock, design, bench, mutants and coverage"
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD_DIR)/signoff/ci_function
+
+# The ECO's patched copy: its model checks, then lock, design, bench, mutants and coverage
+test-eco: eco-src
+	@echo "test-eco: reference model with SINGLE_COMMIT"
+	$(PYTHON) $(ECO_SRC)/tests/test_model.py
+	@echo "test-eco: a model that ignores SINGLE_COMMIT must fail"
+	@if $(PYTHON) $(ECO_SRC)/tests/test_model.py --mutate single-off >$(ECO_DIR)/test_model_broken.log 2>&1; then \
+	  echo "test-eco: FAIL, the broken model passed"; exit 1; fi
+	@echo "test-eco: the broken model failed, as it must"
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD_DIR)/signoff/ci_eco_function
 
 test-flow: check-withdrawn
 	$(MAKE) sta-synth
@@ -147,3 +157,4 @@ xcheck-bad:
 -include flow/correlate.mk
 -include flow/port_clocks.mk
 -include flow/views.mk
+-include flow/eco.mk

@@ -38,6 +38,7 @@ def stop(message, status=2):
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset")
     parser.add_argument("--work", default="build/own_checks/xcheck")
+    parser.add_argument("--design", default="design.json", help="design description whose RTL is simulated")
     parser.add_argument("--withhold-reset", action="store_true",
                         help="simulate a copy in which ren_valid has no reset")
     args = parser.parse_args()
@@ -55,7 +56,7 @@ def main():
         stop(f"{shutil.which('iverilog')} is not Icarus 13 or later")
 
     # Collect the sources
-    with open(os.path.join(ROOT, "design.json")) as design_file:
+    with open(os.path.join(ROOT, args.design)) as design_file:
         design = json.load(design_file)
     sources = [TESTBENCH] + design["files"] + MACRO_MODELS
     for path in sources:
