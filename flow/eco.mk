@@ -76,7 +76,8 @@ eco-signoff: eco-finish $(ECO_SYNTH)
 	@$(ECO_MAKE) -o $(ECO_PNR)/5_eco.odb signoff-run $(ECO_SIGNOFF)
 
 ifdef ECO_START_DIR
-ECO_EDIT_INPUTS = $(ECO_START_DIR)/5_eco.odb $(ECO_START_DIR)/reports/scan_chains.txt $(ECO_LOGIC_JSON) \
+ECO_START_DB ?= 5_eco
+ECO_EDIT_INPUTS = $(ECO_START_DIR)/$(ECO_START_DB).odb $(ECO_START_DIR)/reports/scan_chains.txt $(ECO_LOGIC_JSON) \
   flow/stage.tcl flow/layer_rc.tcl flow/eco.tcl eco/edit.tcl
 
 # Edit: new flop and patch logic placed by their loads, touched nets routed
@@ -88,10 +89,10 @@ eco_edit_route = ( for session in 2 3; do \
 	done; exit 3 )
 
 $(PNR_DIR)/5_1_edit.md5: $(ECO_EDIT_INPUTS) $(MACRO_LIBS_FF) pnr_force
-	$(call pnr_stamp,$(ECO_EDIT_INPUTS) $(PNR_LIBS) $(PNR_LIBS_FF) $(FUNC_SDC),THREADS)
+	$(call pnr_stamp,$(ECO_EDIT_INPUTS) $(PNR_LIBS) $(PNR_LIBS_FF) $(FUNC_SDC),THREADS ECO_START_DB)
 
 $(PNR_DIR)/5_1_edit.odb: $(PNR_DIR)/5_1_edit.md5
-	$(call pnr_step,5_1_edit,ECO_START=$(ECO_START_DIR) ECO_START_DB=5_eco ECO_OUTPUT=5_1_edit \
+	$(call pnr_step,5_1_edit,ECO_START=$(ECO_START_DIR) ECO_START_DB=$(ECO_START_DB) ECO_OUTPUT=5_1_edit \
 	  ECO_LOGIC_JSON=$(ECO_LOGIC_JSON) $(LATE_RUN) eco/edit.tcl)
 	$(call pnr_step,5_2_edit_route,$(eco_edit_route))
 
