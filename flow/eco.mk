@@ -88,7 +88,9 @@ eco_edit_route = ( for session in 2 3; do \
 	  [ $$status -eq 3 ] || exit $$status; \
 	done; exit 3 )
 
-$(PNR_DIR)/5_1_edit.md5: $(ECO_EDIT_INPUTS) $(MACRO_LIBS_FF) pnr_force
+# The scripts are stamped, not prerequisites, as in release 2.0's stages:
+# flow/layer_rc.tcl has a rule of its own that would start the correlation.
+$(PNR_DIR)/5_1_edit.md5: $(ECO_START_DIR)/$(ECO_START_DB).odb $(ECO_LOGIC_JSON) $(MACRO_LIBS_FF) pnr_force
 	$(call pnr_stamp,$(ECO_EDIT_INPUTS) $(PNR_LIBS) $(PNR_LIBS_FF) $(FUNC_SDC),THREADS ECO_START_DB)
 
 $(PNR_DIR)/5_1_edit.odb: $(PNR_DIR)/5_1_edit.md5
