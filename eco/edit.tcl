@@ -44,8 +44,8 @@ proc net_of {name pin} {
   return $net
 }
 
-proc location {inst} {
-  set box [$inst getBBox]
+proc location {object} {
+  set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -150,12 +150,14 @@ proc bit_net {bit} {
   return [dict get $::bit_nets $bit]
 }
 set count 0
+set cell_names [dict create u_apb.single_commit_reg u_apb.single_commit_reg]
 dict for {name cell} [dict get $logic cells] {
   set master [$db findMaster [dict get $cell type]]
   if {$master eq "NULL"} {
     error "ECO: no master [dict get $cell type]"
   }
   set inst [odb::dbInst_create $block $master eco_single_commit_[incr count]]
+  dict set cell_names [$inst getName] $name
   dict for {pin bits} [dict get $cell connections] {
     [$inst findITerm $pin] connect [bit_net [lindex $bits 0]]
   }
@@ -177,27 +179,42 @@ dict for {port info} [dict get $logic ports] {
 }
 puts "ECO: [llength $new_insts] cells added, [expr {$count}] of them patch logic"
 
-# Place each new cell at the centre of the pins that it joins
-# Cells that join only new cells take their neighbours' places in a later pass.
+# Place each new cell next to its loads
+# A cell goes to the centre of the pins that its output drives, so that the
+# pin that it takes over keeps a short wire. Loads that are new cells count
+# once they have a place, and later passes refine the places. A tap buffer
+# goes beside the register that drives it instead.
 set placed [dict create]
-foreach pass {1 2 3} {
+foreach inst $new_insts {
+  if {[string match *tap* [dict get $cell_names [$inst getName]]]} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    lassign [location $driver] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+}
+foreach pass {1 2 3 4 5} {
   foreach inst $new_insts {
+    if {[string match *tap* [dict get $cell_names [$inst getName]]]} {
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
+      if {$net eq "NULL" || [$net isSpecial] || ![$iterm isOutputSignal]} {
         continue
       }
       foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
+        set load [$other getInst]
+        if {$load eq $inst || ![$other isInputSignal]} {
           continue
         }
-        if {[lsearch -exact $new_insts $neighbour] >= 0 && ![dict exists $placed [$neighbour getName]]} {
+        if {[lsearch -exact $new_insts $load] >= 0 && ![dict exists $placed [$load getName]]} {
           continue
         }
-        lassign [location $neighbour] x y
+        lassign [location $other] x y
         lappend xs $x
         lappend ys $y
       }

@@ -29,8 +29,15 @@ module single_commit_logic (
   logic       single_commit;
   logic       core_reset;
   logic       crossing_reset;
+  logic [7:0] commit_pointer_tap_qn;
   logic [7:0] commit_pointer;
+  logic [7:0] commit_pointer_kept;
+  logic [7:0] commit_pointer_step;
+  logic [7:0] commit_pointer_single;
   logic       commit_one;
+  logic       commit_one_fanout;
+  logic       commit_one_n;
+  logic [3:0] record_read_allowed;
   logic       ctrl_selected;
   logic       ctrl_write;
   logic       ctrl_read;
@@ -38,7 +45,17 @@ module single_commit_logic (
   assign single_commit = !single_commit_qn;
   assign core_reset = !core_reset_qn;
   assign crossing_reset = presetn_core_qn;
-  assign commit_pointer = ~commit_pointer_qn;
+  assign commit_pointer = ~commit_pointer_tap_qn;
+
+  // Tap the commit pointer through one buffer a bit
+  // Its QN nets lie on the commit loop, so each carries one more pin only,
+  // placed beside the register.
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : pointer_tap
+    BUFx2_ASAP7_75t_L tap (
+      .A (commit_pointer_qn[bit_index]),
+      .Y (commit_pointer_tap_qn[bit_index])
+    );
+  end
 
   // Retire mask bit 0 is the commit of the oldest op, reset included
   assign commit_one = retire_mask_d[0];
@@ -53,16 +70,53 @@ module single_commit_logic (
   assign read_data_2_next = read_data_2_d || (!crossing_reset && ctrl_read && single_commit);
 
   // Commit at most the oldest op
-  assign commit_pointer_next = !single_commit ? commit_pointer_d
-                             : core_reset ? 8'd0
-                             : commit_pointer + 8'(commit_one);
+  // The oldest op's commit arrives late, so it only steers the last two
+  // gates: the reset and the increment are taken from the register first, and
+  // the released pointer's D keeps one gate of its own.
+  assign commit_pointer_kept = core_reset ? 8'd0 : commit_pointer;
+  assign commit_pointer_step = core_reset ? 8'd0 : commit_pointer + 8'd1;
+
+  BUFx4f_ASAP7_75t_L commit_one_buffer (
+    .A (commit_one),
+    .Y (commit_one_fanout)
+  );
+
+  INVx2_ASAP7_75t_L commit_one_inverter (
+    .A (commit_one_fanout),
+    .Y (commit_one_n)
+  );
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : pointer
+    AO22x1_ASAP7_75t_L single_step (
+      .A1 (commit_one_fanout),
+      .A2 (commit_pointer_step[bit_index]),
+      .B1 (commit_one_n),
+      .B2 (commit_pointer_kept[bit_index]),
+      .Y  (commit_pointer_single[bit_index])
+    );
+
+    AO22x1_ASAP7_75t_L select (
+      .A1 (single_commit),
+      .A2 (commit_pointer_single[bit_index]),
+      .B1 (single_commit_qn),
+      .B2 (commit_pointer_d[bit_index]),
+      .Y  (commit_pointer_next[bit_index])
+    );
+  end
+
   assign retire_mask_next = single_commit ? 3'd0 : retire_mask_d[3:1];
-  assign commit_count_next = single_commit ? {1'b0, commit_one} : commit_count_d;
+  assign commit_count_next = single_commit ? {1'b0, commit_one_fanout} : commit_count_d;
 
   // Read only the record of the oldest op, unless the walk reads
+  // The read enable is late, so it passes one gate, beside the macro pin.
   for (genvar bank = 0; bank < 4; bank++) begin : record_read
-    assign record_read_next[bank] = record_read_enable[bank]
-        && (!single_commit || !walking_qn || commit_pointer[1:0] == 2'(bank));
+    assign record_read_allowed[bank] = !single_commit || !walking_qn || commit_pointer[1:0] == 2'(bank);
+
+    AND2x2_ASAP7_75t_L gate (
+      .A (record_read_enable[bank]),
+      .B (record_read_allowed[bank]),
+      .Y (record_read_next[bank])
+    );
   end
 
 endmodule
