@@ -319,7 +319,9 @@ Offset      Name          Access Reset        Fields
 =========== ============= ====== ============ ======================================================
 ``0x000``   ``ID``        RO                  ``0x48524355``
 ``0x004``   ``CTRL``      RW     ``0x2``      Bit 0 ``HOLD`` (rename holds, ``dec_ready`` low).
-                                              Bit 1 ``COUNT_EN`` (counters count)
+                                              Bit 1 ``COUNT_EN`` (counters count).
+                                              Bit 2 ``SINGLE_COMMIT`` (one commit per cycle,
+                                              release 2.1)
 ``0x008``   ``STATUS``    RW1C   Bit 0 at 0   Bit 0 ``MULTI_BRANCH`` (sticky, write 1 to clear).
                                               Bit 8 ``EMPTY`` (window empty, read-only).
                                               Bit 9 ``RECOVERY`` (recovery or walk, read-only)

@@ -170,6 +170,7 @@ block at each corner. The integration notes are in
 | `doc/` | Specification, interface, review table, integration notes |
 | `runs/` | Run table and records |
 | `tests/` | Model test and the deliberately bad inputs |
+| `eco/` | The `SINGLE_COMMIT` ECO of release 2.1: patches of the RTL, model and testbench, the patch logic and the edit of the routed database |
 
 ## Building
 
@@ -191,7 +192,10 @@ counts as signed off.
 | `make eco` | Routed repair in up to three rounds on the extracted wires, each routed again in a new session after a router stop |
 | `make abstract check_abstract` | Hand-off LEF of the L and its read-back check |
 | `make views check_views` | Hand-off views in `build/views` and the check of the Liberty models against the flat block |
-| `make signoff` | Builds everything to GDS, then runs the whole `signoff run` with `--record` and the own checks, with a summary in `build/signoff_full/summary.txt` |
+| `make eco-src eco-synth` | Copies the RTL, model and testbench to `build/eco/src`, applies the patches in `eco/`, and synthesizes the patched RTL as the ECO's reference netlist |
+| `make eco-route eco-finish eco-views` | The ECO on release 2.0's routed database in `build/eco/pnr`: the edit, routing of the touched nets, the routed repair rounds where timing asks for them, fill, GDS, abstract and the hand-off views in `build/eco/views` |
+| `make eco-signoff` | Sign-off of the ECO (`signoff/hebe_rcu_eco.toml`) and the own checks on its database, with a summary in `build/eco/signoff_full/summary.txt` |
+| `make signoff` | Builds release 2.0 to GDS and runs the whole `signoff run` with `--record` and the own checks (summary in `build/signoff_full/summary.txt`), then does the same for the ECO |
 | `make correlate` | Compares the global-route estimate with the extraction and refits `flow/layer_rc.tcl` |
 | `make port-clocks` | Clock insertion at the port registers at SS, TT and FF, for the integration notes |
 | `make synth-units` | Hierarchical synthesis report of the units, for the specification's Size section |
