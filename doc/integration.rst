@@ -43,18 +43,91 @@ Pin order table     Edge, layer and position of every signal pin ``hebe_rcu_pins
 flat block, timed from the netlist and SPEF views. The kit has one set of
 extraction rules, so the three SPEF files carry the same parasitics.
 
-The Liberty models carry no on-chip variation. OpenROAD writes the arcs with
-the 5% cell and net derates of the SDC set aside, so ``check_views`` holds
-the model to the flat block with the derates unset on both sides, within
-10 ps. With the derates applied to the flat block only, the model is up to
-40.1 ps optimistic at SS (``ren_ready`` setup, run R18). Time the block with
-the netlist and SPEF views, or apply the same derates to the model's arcs in
-your own timing runs. The models also give only the late clock-to-output, so
-a parent that times output hold from them is optimistic by up to 8 ps at SS
-(run R11). Use the
-SDC of the views in your own timing runs. The constraints in the repository
-find their reference register (see Clocks) with a procedure of the sign-off
-tool, which is not part of the hand-off.
+The Liberty models carry no on-chip variation, because OpenROAD writes their
+arcs with the SDC's 5% derates set aside. The SDC's global derates reach the
+model's delay arcs and your nets in a parent, but not its setup and hold
+arcs. Give the model's cell the SDC's cell derates on both kinds of arc:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 0.95 [get_lib_cells */hebe_rcu]
+   set_timing_derate -cell_delay -late 1.05 [get_lib_cells */hebe_rcu]
+   set_timing_derate -cell_check -early 0.95 [get_lib_cells */hebe_rcu]
+   set_timing_derate -cell_check -late 1.05 [get_lib_cells */hebe_rcu]
+
+``make check_views`` times the model of each corner in a parent that holds one
+instance of it, and the flat block from the netlist and SPEF views, both
+against the SDC of the views. It compares the two once with no derates and
+once with the derates above on the model and the SDC's on the flat block, and
+it fails if a held figure lies outside its limit or cannot be computed.
+
+============================================= ================ =========== ==============================
+Figure                                        Arc of the model No derates  With derates
+============================================= ================ =========== ==============================
+Clock-to-output (late) and output setup slack Clock-to-output  ±10 ps      ±10.5 ps
+Input setup and hold slack                    Setup and hold   ±10 ps      -10.5 ps to 10.5 ps + 0.10 *c*
+Clock-to-output (early) and output hold slack None             Shown       Shown
+============================================= ================ =========== ==============================
+
+Without derates the 10 ps covers the ideal edge at the ports with which the
+arcs are written, since the first stage of a path then sees a faster
+transition than behind the SDC's driving cell (up to 7.5 ps at SS in run R11).
+With derates each limit follows from what one arc of the model folds. A
+clock-to-output arc holds the launching register's clock insertion, its
+clock-to-output and the path to the port. The flat block derates all three
+late, as your parent derates the arc, so the figure and its limit scale by
+1.05 (1.05 x 10 = 10.5 ps). A setup arc holds the path from the port less the
+clock insertion *c* of the capturing register. The flat block derates the path
+late and the clock early, but your parent scales the arc by one factor, so the
+model's input setup slack is (1.05 - 0.95) x *c* = 0.10 *c* optimistic. Hold
+is alike, with the path early and the clock late. ``check_views`` measures *c*
+at each corner as the latest clock at a register that an input reaches. The
+register's own setup or hold time moves the figure by 5% of itself, under 1 ps
+for the kit's flip-flops. The input figures therefore cannot be held to
+10.5 ps, and they are held to the wider limit instead.
+
+``make check_views`` passes on the views built from the database of run R19.
+With derates, the largest differences (model minus flat block) were these:
+
+====== ========= ==================== ================================ =========================
+Corner *c* (ps)  Input limit (ps)     Largest input difference (ps)    Largest output difference
+                                                                       (ps)
+====== ========= ==================== ================================ =========================
+SS     345.4     -10.5 to 45.0        36.2 (``scan_in[9]``)            -7.6 (``scan_out[16]``)
+TT     278.4     -10.5 to 38.3        26.7 (``scan_in[9]``)            -4.9 (``scan_out[16]``)
+FF     242.2     -10.5 to 34.7        21.9 (``rst_n``)                 -3.2 (``scan_out[16]``)
+====== ========= ==================== ================================ =========================
+
+At SS, for example, the flat block has 2.6 ps of setup slack at
+``ren_ready`` and the derated model 31.1 ps. Take 0.10 *c* off the input
+setup and hold slacks that the model gives you, or time the input paths with
+the netlist and SPEF views.
+
+The models give only the late clock-to-output, and a parent times output hold
+with it, so the output hold slack that the model gives you is optimistic by
+the difference between the block's late and early clock-to-output.
+``check_views`` shows this and does not hold it. In run R19 the earliest
+output and the worst output hold slack were these (model minus flat block),
+together with the largest optimism at any one output:
+
+====== ======= ============================ ============================ ==========================
+Corner Derates Earliest clock-to-output     Worst output hold slack      Largest at one output
+               (ps)                         (ps)                         (ps)
+====== ======= ============================ ============================ ==========================
+SS     None    9.2                          18.8                         23.6 (``sq_seq_q5[2]``)
+SS     SDC     8.7                          17.8                         22.4 (``sq_seq_q5[2]``)
+TT     None    5.4                          12.9                         16.9 (``sq_seq_q4[2]``)
+TT     SDC     5.1                          12.3                         16.1 (``sq_seq_q4[2]``)
+FF     None    3.7                          11.2                         12.8 (``sq_seq_q5[2]``)
+FF     SDC     3.6                          10.6                         12.1 (``sq_seq_q5[2]``)
+====== ======= ============================ ============================ ==========================
+
+Time output hold with the netlist and SPEF views, or take the largest figure
+of your corner off the output hold slack that the model gives you.
+
+Use the SDC of the views in your own timing runs. The constraints in the
+repository find their reference register (see Clocks) with a procedure of the
+sign-off tool, which is not part of the hand-off.
 
 Outline and notch
 -----------------

@@ -77,16 +77,32 @@ $(VIEW_PINS): $(VIEW_DB) scripts/pin_order.py flow/floorplan.py
 
 # View checks
 # The flat block is timed from the netlist and SPEF views, the parent from the
-# Liberty view and the abstract, both against the standalone SDC, once with the
-# SDC's derates and once with none. write_timing_model sets the derates aside,
-# so the view's setup and hold arcs carry none, and only the run without derates
-# is held to the tolerance. The other is printed to show what the block's own
-# derate is worth at each port.
-# The tolerance covers what the view leaves out without derates: its arcs are
-# written with an ideal edge at the ports, so the first stage of a path sees a
-# faster transition than behind the SDC's driving cell. In R11 that moved the
-# figures by up to 7.5 ps at SS. 10 ps is under 1% of the core period and under
-# a third of the setup uncertainty.
+# Liberty view and the abstract, both against the standalone SDC, once with no
+# derates and once with the SDC's derates on both sides. write_timing_model
+# sets the derates aside, so in the second run the parent gives the view's cell
+# the SDC's cell derates on its delay arcs and on its setup and hold arcs, as
+# the integration notes ask of the integrator. The SDC's net derates stay on
+# the parent's nets.
+# Without derates every figure is held to the tolerance. It covers what the
+# view leaves out: its arcs are written with an ideal edge at the ports, so the
+# first stage of a path sees a faster transition than behind the SDC's driving
+# cell. In R11 that moved the figures by up to 7.5 ps at SS. 10 ps is under 1%
+# of the core period and under a third of the setup uncertainty.
+# With derates the limits follow from what one arc of the view folds. A
+# clock-to-output arc holds the launching register's clock insertion, its
+# clock-to-output and the path to the port, which the flat block derates late
+# all alike, so the output figures are held to 1.05 x 10 = 10.5 ps. A setup
+# arc holds the path from the port less the capturing register's clock
+# insertion c. The flat block derates the path late and the clock early, but
+# the parent scales the arc by one factor, which leaves its slack
+# (1.05 - 0.95) x c = 0.10 x c optimistic, and hold alike with the clock late.
+# The input figures are therefore held from -10.5 ps to 10.5 + 0.10 x c, where
+# the flat session measures c as the latest clock at a register that an input
+# reaches. In run R19 c was 345.4 ps at SS, which gives 45.0 ps.
+# The register's own setup or hold time moves the figure by 5% of itself,
+# under 1 ps for the kit's flip-flops.
+# The view has no early clock-to-output arc, so output hold and the early
+# clock-to-output are shown in both runs and not held.
 VIEW_TOLERANCE_PS = 10
 VIEW_PORTS = ren_ready cmp_valid[0] dec_valid[0] rst_n apb_psel scan_in[16] \
   sq_trap_valid ren_valid[0] dec_ready stc_valid[0] apb_prdata[0] scan_out[16]
@@ -98,6 +114,7 @@ CHECK_VIEW_PARENT = $(OPENROAD) -threads $(VIEW_THREADS) -no_init -no_splash -ex
 
 CHECK_VIEW_FLAT = $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS_DIR)/$(corner)/flat_unset.tsv)
 CHECK_VIEW_SUMMARY = $(CHECK_VIEWS_DIR)/summary.txt
+CHECK_VIEW_HOLD = $(CHECK_VIEWS_DIR)/hold_error.txt
 
 # Compare one corner's Liberty view in the parent, and record the verdict
 define view_compare
@@ -108,8 +125,10 @@ define view_compare
 	  $(CHECK_VIEW_PARENT) > $$log 2>&1; status=$$?; \
 	elapsed=$$(( $$(date +%s) - start )); \
 	echo "check_model_$(1)_$(2) $$elapsed s" >> $(VIEWS_DIR)/logs/times.txt; \
-	grep -E '^(Check|FAIL|\[ERROR)' $$log | grep -v -E '^Check: (PASS|SHOWN)'; sed -n '/^Corner/,/^  largest/p' $$log; \
-	result=$$(sed -n 's/^Check: \(PASS\|SHOWN\),.*/\1/p' $$log); \
+	grep -E '^(Check|FAIL|\[ERROR)' $$log | grep -v -E '^Check: (PASS|FAIL),'; \
+	sed -n '/^Corner/,/^Check: \(PASS\|FAIL\),/p' $$log; \
+	grep '^Hold error:' $$log >> $(CHECK_VIEW_HOLD); \
+	result=$$(sed -n 's/^Check: \(PASS\),.*/\1/p' $$log); \
 	if [ $$status -ne 0 ] || [ -z "$$result" ]; then result=FAIL; fi; \
 	echo "$(1) $(2) $$result" >> $(CHECK_VIEW_SUMMARY); \
 	echo "check_model_$(1)_$(2): $$result in $$elapsed s"
@@ -126,19 +145,24 @@ $(CHECK_VIEWS_DIR)/%/flat_unset.tsv: $(VIEWS_DIR)/hebe_rcu.v $(VIEWS_DIR)/hebe_r
 check_views: $(VIEW_FILES) $(CHECK_VIEW_FLAT)
 	$(call view_step,check_sdc_shift,VIEW_ROLE=sdc VIEW_CORNER=ss VIEW_SDC=$(VIEWS_DIR)/hebe_rcu_shift.sdc \
 	  VIEW_FLAT=$(CHECK_VIEWS_DIR)/ss VIEW_NETLIST=$(VIEWS_DIR)/hebe_rcu.v VIEW_LIBS='$(strip $(LIB_SS))' $(CHECK_VIEW_STA))
-	@rm -f $(CHECK_VIEW_SUMMARY)
-	$(foreach corner,$(VIEW_CORNERS),$(foreach derates,sdc unset,$(call view_compare,$(corner),$(derates))))
+	@rm -f $(CHECK_VIEW_SUMMARY) $(CHECK_VIEW_HOLD)
+	$(foreach corner,$(VIEW_CORNERS),$(foreach derates,unset sdc,$(call view_compare,$(corner),$(derates))))
 	@echo "== check_views: summary"
 	@cat $(CHECK_VIEW_SUMMARY)
+	@echo "== check_views: output hold timed from the late clock-to-output arc, shown and not held"
+	@cat $(CHECK_VIEW_HOLD)
 	@if [ $$(grep -c ' unset PASS$$' $(CHECK_VIEW_SUMMARY)) -ne $(words $(VIEW_CORNERS)) ] \
-	  || [ $$(grep -c ' sdc SHOWN$$' $(CHECK_VIEW_SUMMARY)) -ne $(words $(VIEW_CORNERS)) ]; then \
+	  || [ $$(grep -c ' sdc PASS$$' $(CHECK_VIEW_SUMMARY)) -ne $(words $(VIEW_CORNERS)) ]; then \
 	  echo "check_views: FAIL"; exit 1; fi
-	@echo "check_views: PASS, the Liberty views at $(VIEW_CORNERS) lie within $(VIEW_TOLERANCE_PS) ps of the flat block"
+	@echo "check_views: PASS, the Liberty views at $(VIEW_CORNERS) lie within $(VIEW_TOLERANCE_PS) ps of the flat block" \
+	  "without derates and within the derived limits with the SDC's derates"
 	@cat $(VIEWS_DIR)/logs/times.txt 2>/dev/null; rm -f $(VIEWS_DIR)/logs/times.txt
 
-# Show that the comparison fails on a scaled arc
+# Show that the comparisons fail on a bad view
 # The clock-to-output tables of one output are made 10% slower in a copy of the
-# SS view, which the parent then reads in place of the real one.
+# SS view, which the parent then reads in place of the real one. The derated
+# comparison then runs on the real SS view with no derate on its cell in the
+# parent, which must put the clock-to-output figures outside 10.5 ps.
 VIEW_BAD_PORT = sq_trap_valid
 VIEW_BAD_LIB = $(VIEWS_DIR)/cases/hebe_rcu_ss_scaled.lib
 
@@ -165,4 +189,14 @@ check_views_bad: $(VIEW_FILES) $(CHECK_VIEWS_DIR)/ss/flat_unset.tsv
 	  echo "check_views_bad: the comparison failed on the scaled arc, as it must"; \
 	else \
 	  echo "check_views_bad: the comparison did not fail on the scaled arc (exit $$status)"; exit 1; \
+	fi
+	@echo "check_views_bad: the SS view with the SDC's derates on the flat block and none on the view's cell"
+	@$(CHECK_VIEW_ENV) VIEW_ROLE=model VIEW_CORNER=ss VIEW_DERATES=sdc VIEW_MODEL_DERATES=none VIEW_LIBS='$(strip $(LIB_SS))' \
+	  VIEW_FLAT=$(CHECK_VIEWS_DIR)/ss VIEW_WORK=$(VIEWS_DIR)/cases/no_derates VIEW_MODEL=$(VIEWS_DIR)/hebe_rcu_ss.lib \
+	  $(CHECK_VIEW_PARENT) > $(VIEWS_DIR)/logs/check_views_bad_derates.log 2>&1; status=$$?; \
+	grep -E 'FAIL|^Check: (PASS|FAIL)' $(VIEWS_DIR)/logs/check_views_bad_derates.log; \
+	if [ $$status -eq 1 ] && grep -qE '^  clock-to-output, late .* FAIL' $(VIEWS_DIR)/logs/check_views_bad_derates.log; then \
+	  echo "check_views_bad: the derated comparison failed on the view without derates, as it must"; \
+	else \
+	  echo "check_views_bad: the derated comparison did not fail on the view without derates (exit $$status)"; exit 1; \
 	fi

@@ -194,11 +194,50 @@ if {$role in {flat sdc}} {
     return $arrivals
   }
 
+  # Find the latest clock at a register that an input reaches
+  # A setup or hold arc of the Liberty view folds this clock insertion into
+  # one number, which bounds the derated comparison of the input figures. Both
+  # clocks rise at 0, so the rising arrival is the insertion.
+  proc port_register_insertion {skip} {
+    sta::worst_slack -max
+    set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skip ? [continue] : $port}}]
+    set reached [dict create]
+    foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+      dict set reached [get_full_name $cell] 1
+    }
+    set latest {}
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+      if {![dict exists $reached [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
+      incr count
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if {$path eq "NULL"} {
+        continue
+      }
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $arrival > [lindex $latest 0]} {
+        set latest [list $arrival [get_full_name $pin]]
+      }
+    }
+    if {$latest eq ""} {
+      puts "FAIL no register that an input reaches has a clock arrival"
+      exit 1
+    }
+    puts [format "Check: latest clock at the %d registers that the inputs reach, %.1f ps at %s" \
+      $count {*}$latest]
+    return $latest
+  }
+
   # Write the figures with the SDC's derates and with none
   file mkdir $flat_dir
   foreach derates {sdc unset} {
     if {$derates eq "unset"} {
       unset_timing_derate
+      set stream [open $flat_dir/flat_unset.insertion w]
+      puts $stream [port_register_insertion $skip]
+      close $stream
     }
     set stream [open $flat_dir/flat_$derates.arrivals w]
     puts $stream [reference_arrivals [reference_pins $lines]]
@@ -217,6 +256,10 @@ if {$role ne "model"} {
 # Load the abstract and the Liberty view
 set model [need_file [setting VIEW_MODEL]]
 set derates [setting VIEW_DERATES]
+if {$derates ni {sdc unset}} {
+  puts "FAIL VIEW_DERATES is $derates, not sdc or unset"
+  exit 1
+}
 set work [setting VIEW_WORK]
 file mkdir $work
 foreach lef [setting VIEW_LEFS] {
@@ -305,6 +348,7 @@ set parent_sdc $work/parent_$derates.sdc
 set stream [open $parent_sdc w]
 set resolved 0
 set dropped 0
+set factors [dict create]
 foreach line $lines {
   if {[string match "current_design *" $line]} {
     continue
@@ -312,6 +356,10 @@ foreach line $lines {
   if {[string match "*get_lib_cells*fakeregfile*" $line]} {
     incr dropped
     continue
+  }
+  if {[regexp {^set_timing_derate(?: (-cell_delay|-net_delay))? -(early|late) (\S+)$} $line -> type side value]
+      && $type ne "-net_delay"} {
+    dict set factors $side $value
   }
   if {[regexp -- {^(set_input_delay|set_output_delay) (\S+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> command value options pin ports]} {
     set side [expr {[string match "*-max*" $options] ? "max" : [string match "*-min*" $options] ? "min" : ""}]
@@ -326,8 +374,36 @@ foreach line $lines {
   }
   puts $stream $line
 }
+
+# Derate the Liberty view as the integration notes ask
+# The view carries no derate, because write_timing_model sets the derates aside
+# while it writes. The SDC's global derates reach the view's delay arcs and the
+# parent's nets, but not its setup and hold arcs, so the view's cell is given
+# the SDC's cell derates on both kinds of arc. VIEW_MODEL_DERATES=none sets
+# them to 1 instead, as in a parent that leaves the view without derates.
+set model_derates [expr {[info exists ::env(VIEW_MODEL_DERATES)] ? $::env(VIEW_MODEL_DERATES) : "sdc"}]
+if {$model_derates ni {sdc none}} {
+  puts "FAIL VIEW_MODEL_DERATES is $model_derates, not sdc or none"
+  exit 1
+}
+if {$derates eq "sdc"} {
+  if {![dict exists $factors early] || ![dict exists $factors late]} {
+    puts "FAIL $sdc gives no global early and late cell derate"
+    exit 1
+  }
+  foreach type {cell_delay cell_check} {
+    foreach side {early late} {
+      set value [expr {$model_derates eq "none" ? 1.0 : [dict get $factors $side]}]
+      puts $stream "set_timing_derate -$type -$side $value \[get_lib_cells {*/hebe_rcu}\]"
+    }
+  }
+}
 close $stream
 puts "Check: $resolved reference delays resolved, $dropped register-file derates left out, in $parent_sdc"
+if {$derates eq "sdc"} {
+  puts [format "Check: the view's delay, setup and hold arcs derated by %s early and %s late in %s" \
+    {*}[expr {$model_derates eq "none" ? {1.0 1.0} : [list [dict get $factors early] [dict get $factors late]]}] $parent_sdc]
+}
 read_checked $parent_sdc
 
 # Compare the parent's figures with the flat block's
@@ -357,40 +433,83 @@ proc worst {rows direction column pick} {
   return $found
 }
 
-proc compare_row {label flat parent limit} {
+# Print one figure of both sides
+# limits is the lowest and highest difference that passes, or empty for a
+# figure that is shown and not held. A figure that cannot be computed fails.
+proc compare_row {label flat parent limits} {
   lassign $flat flat_port flat_value
   lassign $parent parent_port parent_value
   if {![finite $flat_value] || ![finite $parent_value]} {
     puts [format "  %-28s %10s %10s %8s  %s" $label $flat_value $parent_value - FAIL]
     incr ::failures
-    return
+    return NaN
   }
   set difference [expr {$parent_value - $flat_value}]
-  set verdict [expr {$limit >= 1e30 ? "-" : abs($difference) <= $limit ? "ok" : "FAIL"}]
+  set verdict -
+  if {[llength $limits]} {
+    lassign $limits low high
+    set verdict [expr {$difference >= $low && $difference <= $high ? "ok" : "FAIL"}]
+  }
   if {$verdict eq "FAIL"} {
     incr ::failures
   }
   puts [format "  %-28s %10.1f %10.1f %8.1f  %-4s %s" $label $flat_value $parent_value $difference $verdict \
     [expr {$flat_port eq $parent_port ? $flat_port : "$flat_port / $parent_port"}]]
+  return $difference
 }
 
-proc compare_set {title flat_rows parent_rows gate} {
-  upvar #0 tolerance tolerance named named
-  puts ""
-  puts "$title"
+# Hold every port of one direction against its flat figure
+proc compare_ports {flat_rows parent_rows direction columns limits} {
+  lassign $limits low high
+  set largest {0 -}
+  set ports 0
+  set outside 0
+  set lost {}
+  dict for {port flat} $flat_rows {
+    if {[lindex $flat 0] ne $direction} {
+      continue
+    }
+    incr ports
+    set parent [expr {[dict exists $parent_rows $port] ? [dict get $parent_rows $port] : {- NaN NaN NaN NaN}}]
+    foreach column $columns {
+      set flat_value [lindex $flat $column]
+      set parent_value [lindex $parent $column]
+      if {![finite $flat_value]} {
+        continue
+      }
+      if {![finite $parent_value]} {
+        lappend lost $port
+        continue
+      }
+      set difference [expr {$parent_value - $flat_value}]
+      if {$difference < $low || $difference > $high} {
+        incr outside
+      }
+      if {abs($difference) > abs([lindex $largest 0])} {
+        set largest [list $difference $port]
+      }
+    }
+  }
+  set lost [lsort -unique $lost]
+  set verdict [expr {!$outside && ![llength $lost] ? "ok" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr ::failures
+  }
+  puts [format "  largest difference over %d %ss: %.1f ps at %s, %d outside, %d untimed in the parent  %s" \
+    $ports $direction {*}$largest $outside [llength $lost] $verdict]
+}
+
+proc compare_set {flat_rows parent_rows delay_limits check_limits} {
+  upvar #0 named named
   puts [format "  %-28s %10s %10s %8s  %-4s %s" figure flat model diff "" port]
-  set limit [expr {$gate ? $tolerance : 1e30}]
 
   # Worst figures of the ports
-  compare_row "input setup slack" [worst $flat_rows input 1 min] [worst $parent_rows input 1 min] $limit
-  compare_row "input hold slack" [worst $flat_rows input 2 min] [worst $parent_rows input 2 min] $limit
-  compare_row "clock-to-output, late" [worst $flat_rows output 3 max] [worst $parent_rows output 3 max] $limit
-  compare_row "output setup slack" [worst $flat_rows output 1 min] [worst $parent_rows output 1 min] $limit
-
-  # The view holds one clock-to-output table, the late one, so the parent
-  # times output hold with it and the early figures are shown but not held.
-  compare_row "clock-to-output, early" [worst $flat_rows output 4 min] [worst $parent_rows output 4 min] 1e30
-  compare_row "output hold slack" [worst $flat_rows output 2 min] [worst $parent_rows output 2 min] 1e30
+  # Input slacks come from the view's setup and hold arcs, and the output
+  # figures from its clock-to-output arcs.
+  compare_row "input setup slack" [worst $flat_rows input 1 min] [worst $parent_rows input 1 min] $check_limits
+  compare_row "input hold slack" [worst $flat_rows input 2 min] [worst $parent_rows input 2 min] $check_limits
+  compare_row "clock-to-output, late" [worst $flat_rows output 3 max] [worst $parent_rows output 3 max] $delay_limits
+  compare_row "output setup slack" [worst $flat_rows output 1 min] [worst $parent_rows output 1 min] $delay_limits
 
   # Named port paths
   foreach port $named {
@@ -402,50 +521,81 @@ proc compare_set {title flat_rows parent_rows gate} {
     set flat [dict get $flat_rows $port]
     set parent [dict get $parent_rows $port]
     if {[lindex $flat 0] eq "input"} {
-      compare_row "$port setup" [list $port [lindex $flat 1]] [list $port [lindex $parent 1]] $limit
-      compare_row "$port hold" [list $port [lindex $flat 2]] [list $port [lindex $parent 2]] $limit
+      compare_row "$port setup" [list $port [lindex $flat 1]] [list $port [lindex $parent 1]] $check_limits
+      compare_row "$port hold" [list $port [lindex $flat 2]] [list $port [lindex $parent 2]] $check_limits
     } else {
-      compare_row "$port clock-to-output" [list $port [lindex $flat 3]] [list $port [lindex $parent 3]] $limit
+      compare_row "$port clock-to-output" [list $port [lindex $flat 3]] [list $port [lindex $parent 3]] $delay_limits
     }
   }
 
   # Every port against its flat figure
-  set largest {0 -}
-  set lost {}
+  compare_ports $flat_rows $parent_rows input {1 2} $check_limits
+  compare_ports $flat_rows $parent_rows output {3} $delay_limits
+}
+
+# Show what the missing early clock-to-output costs output hold
+# The view holds one clock-to-output table, the late one, so the parent times
+# output hold with it. A positive difference is hold that the parent reports
+# and the block does not have.
+proc compare_hold {flat_rows parent_rows} {
+  upvar #0 corner corner derates derates
+  puts [format "  %-28s %10s %10s %8s  %-4s %s" figure flat model diff "" port]
+  set early [compare_row "clock-to-output, early" [worst $flat_rows output 4 min] [worst $parent_rows output 4 min] {}]
+  set hold [compare_row "output hold slack" [worst $flat_rows output 2 min] [worst $parent_rows output 2 min] {}]
+  set largest {}
+  set ports 0
   dict for {port flat} $flat_rows {
-    set parent [expr {[dict exists $parent_rows $port] ? [dict get $parent_rows $port] : {- NaN NaN NaN NaN}}]
-    set columns [expr {[lindex $flat 0] eq "input" ? {1 2} : {3}}]
-    foreach column $columns {
-      set flat_value [lindex $flat $column]
-      set parent_value [lindex $parent $column]
-      if {![finite $flat_value]} {
-        continue
-      }
-      if {![finite $parent_value]} {
-        lappend lost $port
-        continue
-      }
-      set difference [expr {abs($parent_value - $flat_value)}]
-      if {$difference > [lindex $largest 0]} {
-        set largest [list $difference $port]
-      }
+    if {[lindex $flat 0] ne "output" || ![finite [lindex $flat 2]] || ![dict exists $parent_rows $port]} {
+      continue
+    }
+    set parent_value [lindex [dict get $parent_rows $port] 2]
+    if {![finite $parent_value]} {
+      continue
+    }
+    incr ports
+    set difference [expr {$parent_value - [lindex $flat 2]}]
+    if {$largest eq "" || $difference > [lindex $largest 0]} {
+      set largest [list $difference $port]
     }
   }
-  set verdict [expr {[lindex $largest 0] <= $limit && ![llength $lost] ? "ok" : "FAIL"}]
-  if {$gate && $verdict eq "FAIL"} {
+  if {$largest eq ""} {
+    puts "  output hold: FAIL, no output has a hold slack on both sides"
     incr ::failures
+    return
   }
-  puts [format "  largest difference over %d ports: %.1f ps at %s, %d ports untimed in the parent  %s" \
-    [dict size $flat_rows] [lindex $largest 0] [lindex $largest 1] [llength [lsort -unique $lost]] \
-    [expr {$gate ? $verdict : "(not gated)"}]]
+  if {![finite $early] || ![finite $hold]} {
+    return
+  }
+  puts [format "  largest output hold optimism over %d outputs: %.1f ps at %s" $ports {*}$largest]
+  puts [format "Hold error: %s %s, early clock-to-output %.1f ps, output hold slack %.1f ps, largest at one output %.1f ps at %s" \
+    $corner $derates $early $hold {*}$largest]
+}
+
+# Limits of the comparison
+# Without derates every figure is held to the tolerance. With them, a delay arc
+# scales with the late derate, and a setup or hold arc also folds the clock
+# insertion of its register, which the flat block derates the other way.
+if {$derates eq "unset"} {
+  set delay_limits [list -$tolerance $tolerance]
+  set check_limits $delay_limits
+  set title "Corner $corner, derates unset, tolerance $tolerance ps"
+} else {
+  set stream [open [need_file $flat_dir/flat_unset.insertion]]
+  lassign [read $stream] insertion register
+  close $stream
+  set late [dict get $factors late]
+  set early [dict get $factors early]
+  set delay_limit [expr {$late * $tolerance}]
+  set check_limit [expr {$delay_limit + ($late - $early) * $insertion}]
+  set delay_limits [list -$delay_limit $delay_limit]
+  set check_limits [list -$delay_limit $check_limit]
+  set title [format "Corner %s, derates of the SDC, delay arcs within %.1f ps, setup and hold arcs within -%.1f to +%.1f ps" \
+    $corner $delay_limit $delay_limit $check_limit]
+  append title [format "\n  (%s x %g ps, and %.2f x %.1f ps of clock insertion at %s)" \
+    $late $tolerance [expr {$late - $early}] $insertion $register]
 }
 
 # Time the parent
-# The Liberty view carries no derate, because write_timing_model sets the
-# derates aside while it writes. With the SDC's derates, the parent derates the
-# view's delay arcs but not its setup and hold, which then miss the block's own
-# derate. That table is printed alone, and only the one without derates is held
-# to the tolerance.
 if {$derates eq "unset"} {
   unset_timing_derate
 }
@@ -455,16 +605,20 @@ foreach row [port_figures $skip] {
 }
 write_rows $work/model_$derates.tsv [dict values [dict map {name row} $parent_rows {list $name {*}$row}]]
 puts "Check: parent timed in [elapsed]"
-set gate [expr {$derates eq "unset"}]
-compare_set "Corner $corner, derates [expr {$gate ? "unset" : "of the SDC, not gated"}], tolerance $tolerance ps" \
-  [read_rows $flat_dir/flat_$derates.tsv] $parent_rows $gate
+set flat_rows [read_rows $flat_dir/flat_$derates.tsv]
+puts ""
+puts $title
+compare_set $flat_rows $parent_rows $delay_limits $check_limits
+puts ""
+puts "Output hold from the late clock-to-output arc, shown and not held"
+compare_hold $flat_rows $parent_rows
 
 if {$failures} {
-  puts "Check: FAIL, $failures figures of $model at $corner outside $tolerance ps"
+  puts "Check: FAIL, $failures figures of $model at $corner outside their limits or not computed"
   exit 1
 }
-if {$gate} {
+if {$derates eq "unset"} {
   puts "Check: PASS, $model at $corner within $tolerance ps of the flat block"
 } else {
-  puts "Check: SHOWN, $model at $corner with the SDC's derates, not held to the tolerance"
+  puts "Check: PASS, $model at $corner with the SDC's derates within the limits above"
 }
