@@ -182,9 +182,14 @@ puts "ECO: [llength $new_insts] cells added, [expr {$count}] of them patch logic
 # Place each new cell next to its loads
 # A cell goes to the centre of the pins that its output drives, so that the
 # pin that it takes over keeps a short wire. Loads that are new cells count
-# once they have a place, and later passes refine the places. A tap buffer
-# goes beside the register that drives it instead.
+# once they have a place, and later passes refine the places. The flop goes
+# beside HOLD, with the decode that feeds it, and a tap buffer beside the
+# register that drives it.
 set placed [dict create]
+lassign [location $hold] x y
+$flop setLocation $x $y
+$flop setPlacementStatus PLACED
+dict set placed [$flop getName] 1
 foreach inst $new_insts {
   if {[string match *tap* [dict get $cell_names [$inst getName]]]} {
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
@@ -196,7 +201,7 @@ foreach inst $new_insts {
 }
 foreach pass {1 2 3 4 5} {
   foreach inst $new_insts {
-    if {[string match *tap* [dict get $cell_names [$inst getName]]]} {
+    if {$inst eq $flop || [string match *tap* [dict get $cell_names [$inst getName]]]} {
       continue
     }
     set xs {}

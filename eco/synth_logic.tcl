@@ -11,7 +11,7 @@ foreach lib $::env(SYNTH_LIBS) {
 }
 read_slang --top $top $::env(ECO_LOGIC)
 hierarchy -check -top $top
-synth -top $top -flatten -noabc
+synth -top $top -noabc
 
 # Map with the script that the ECO gives
 set dont_use {}
@@ -28,6 +28,9 @@ foreach lib $::env(SYNTH_LIBS) {
   lappend liberty -liberty $lib
 }
 abc -script $::env(ECO_ABC_SCRIPT) {*}$liberty {*}$dont_use -D $::env(SYNTH_CLOCK_PS) -constr $constraints
+
+# Flatten once mapped, so that the two sides share no gate
+flatten
 opt_clean -purge
 check -assert -mapped
 
