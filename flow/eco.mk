@@ -69,7 +69,7 @@ eco-finish: eco-route
 	@$(ECO_MAKE) -o $(ECO_PNR)/5_eco.odb $(ECO_PNR)/6_final.odb $(ECO_PNR)/hebe_rcu.lef
 
 eco-views: eco-finish
-	@$(ECO_MAKE) -o $(ECO_PNR)/5_eco.odb views
+	@$(ECO_MAKE) -o $(ECO_PNR)/5_eco.odb views check_views check_views_bad
 
 # Sign-off and own checks of the ECO, on the patched RTL and its reference netlist
 eco-signoff: eco-finish $(ECO_SYNTH)

@@ -193,7 +193,7 @@ counts as signed off.
 | `make abstract check_abstract` | Hand-off LEF of the L and its read-back check |
 | `make views check_views` | Hand-off views in `build/views` and the check of the Liberty models against the flat block |
 | `make eco-src eco-synth` | Copies the RTL, model and testbench to `build/eco/src`, applies the patches in `eco/`, and synthesizes the patched RTL as the ECO's reference netlist |
-| `make eco-route eco-finish eco-views` | The ECO on release 2.0's routed database in `build/eco/pnr`: the edit, routing of the touched nets, the routed repair rounds where timing asks for them, fill, GDS, abstract and the hand-off views in `build/eco/views` |
+| `make eco-route eco-finish eco-views` | The ECO on release 2.0's routed database in `build/eco/pnr`: the edit, routing of the touched nets, the routed repair rounds where timing asks for them, fill, GDS, abstract and the hand-off views in `build/eco/views` with their checks |
 | `make eco-signoff` | Sign-off of the ECO (`signoff/hebe_rcu_eco.toml`) and the own checks on its database, with a summary in `build/eco/signoff_full/summary.txt` |
 | `make signoff` | Builds release 2.0 to GDS and runs the whole `signoff run` with `--record` and the own checks (summary in `build/signoff_full/summary.txt`), then does the same for the ECO |
 | `make correlate` | Compares the global-route estimate with the extraction and refits `flow/layer_rc.tcl` |
