@@ -273,13 +273,19 @@ database of the block.
        rule replaced by a signed compare against the last kept op,
        ``full_window`` fails and the other eleven runs still pass.
    * - 14
-     - Covering run not yet run
-     - The ``single_commit`` run is not yet written, and no recorded run
-       covers the change.
+     - Covering run passes on the RTL
+     - ``single_commit`` passes on the patched RTL in the ECO's bench
+       (``make test-eco`` in the CI run of commit 946024e, 16 of 16 items)
+       and fails on release 2.0's RTL. It predicts edge *w* of every
+       ``CTRL`` write from the APB timing and checks that the commit of that
+       cycle follows the new value. The final netlist of the ECO has not yet
+       been simulated (see the R19 record).
    * - 15
-     - Covering run not yet run
-     - The ``single_commit`` run is not yet written, and no recorded run
-       covers the change.
+     - Covering run passes on the RTL
+     - ``single_commit`` passes on the patched RTL as above. It lets
+       ``apb_presetn`` fall before and after the end of a ``CTRL`` write's
+       first access cycle, with the bit set and clear, and checks that the
+       write has no effect in the first case and takes effect in the second.
 
 After the review, the mispredict restore moved from edge 3 to edge 4, and the
 first correct-path group from edge 4 to edge 5. The spare cycle of the

@@ -241,3 +241,27 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - 69,510 routed
      - 8,341 um² cells
      - SIGNOFF PASS and all six own checks pass; clock_tree 17.2 ps at SS and 26.7 ps at FF. The first call stopped at a tool crash in the repair's buffer removal, which d6cb82d leaves out
+   * - `R19 <r19_single_commit_eco.rst>`_
+     - 2026-12-21
+     - Fresh clone of ca8b09f
+     - ``make signoff``
+     - +2.0
+     - 0.0
+     - +4.1 at FF
+     - 0
+     - 0
+     - 69,510 routed
+     - 8,341 um² cells
+     - Release 2.0 in one pass, 4 h 15 min: SIGNOFF PASS and all six own checks pass, every figure as in R18
+   * - `R19 ECO <r19_single_commit_eco.rst>`_
+     - 2026-12-21
+     - R19's folder after a fast-forward to 0a42d99
+     - ``make eco-signoff``
+     - +1.9 (round 2)
+     - 0.0
+     - +4.1 at FF (round 2)
+     - 0
+     - 0
+     - 69,610 routed
+     - not kept
+     - ECO of SINGLE_COMMIT: 100 cells added, routed to 0 markers; stopped in round 3 of the routed repair with RSZ-0074 at -0.6 ps setup, so no sign-off yet

@@ -20,15 +20,14 @@ The sign-off command and the project's own checks pass on `hebe_rcu` in run
 R18: `SIGNOFF PASS hebe_rcu: 29 passed`, and `scan_sim`, `xcheck`,
 `floorplan`, `clock_tree` and `abstract` pass. `signoff/pending` is empty.
 
-R18 ran in a fresh clone of commit 002f887 with an empty build folder.
-`make signoff THREADS=7` ran from synthesis through detailed routing and the
-first round of the routed repair, and stopped in the second round, where
-the tool crashed (signal 11) in the setup repair's buffer removal. Commit
-d6cb82d leaves that move out; after a fast-forward to it, which changes no
-input of an earlier stage, `make signoff THREADS=7` in the same folder
-started again at the routed repair and ran to the end of the own checks.
-The two calls took 81 and 80 minutes. Later commits change
-records and documents only. See the [R18 record](runs/r18_two_corner_balance_signoff.rst).
+R18 ran in a fresh clone of commit 002f887 in two make calls, the second
+after a fast-forward to d6cb82d, which leaves out the move that crashed the
+tool (signal 11) in the routed repair. Run R19, a fresh clone of ca8b09f
+with the flow of d6cb82d, ran the same flow in one pass of `make signoff
+THREADS=7` (4 hours 15 minutes on this machine) and gave every figure of R18
+to the last digit, so the figures below stand for both. See the
+[R18 record](runs/r18_two_corner_balance_signoff.rst) and the
+[R19 record](runs/r19_single_commit_eco.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -64,6 +63,14 @@ Runs are recorded in [runs/](runs/README.rst). Figures marked with a run name
 come from that run only.
 
 ## Releases
+
+Release 2.1 adds the `SINGLE_COMMIT` bit of `CTRL` as an ECO on release
+2.0's routed database (`eco/`, `flow/eco.mk`, `signoff/hebe_rcu_eco.toml`).
+It is not recorded yet: in run R19 the ECO added 100 cells and routed to 0
+markers with setup at +1.9 ps and hold at +4.1 ps at FF after one repair
+round, and the next repair round stopped with a tool error (RSZ-0074)
+before fill and sign-off ([R19 record](runs/r19_single_commit_eco.rst)).
+Release 2.0 stays the signed-off database.
 
 Release 2.0 is the database of run R18 and its hand-off views, the first
 that is signed off. `signoff run signoff/hebe_rcu.toml --release -j 3` on
@@ -124,17 +131,25 @@ Closed:
   `check_floorplan_bad`, `check_abstract_bad`, `check_views_bad`).
 
 Open:
-- R18 ran in two make calls, with the flow of d6cb82d from the routed repair
-  on. A single `make signoff` from a fresh clone of d6cb82d or later has not
-  been run. The stages before the routed repair have the same inputs at both
-  commits, and the balance and the first repair round repeated line for
-  line between runs (R18 record), but that is not the same as one pass.
+- The ECO of release 2.1 has no sign-off. In R19 round 3 of its routed
+  repair read -0.6 ps of setup on round 2's database and stopped with
+  RSZ-0074 on `net6139`, whose global route reaches one of its ten pins
+  (R19 record). Its fill, GDS, abstract, views, `signoff run` with
+  `--release` and own checks have not run, nor has `equiv` on its final
+  netlist; on an earlier trial edit `equiv` and `frozen` passed. A single
+  `make signoff` of a commit with the ECO has not run from a fresh clone;
+  R19 ran release 2.0's half in one pass and the ECO's half as a second
+  call.
 - Three mutants survive, 27 of 30 caught against a bar of 26. No port can
   show any of them at the specified clocks; the reasons stand as comments in
   `signoff/hebe_rcu.toml` (R12), since sign-off has no key that sets aside a
   single mutant.
-- The Liberty models carry no on-chip variation (see the integration notes),
-  and no parent design has read the abstract or the models.
+- The Liberty models carry no on-chip variation. `check_views` holds them,
+  with the SDC's derates on their arcs, to 10.5 ps on outputs and to
+  10.5 ps plus a tenth of the clock insertion on inputs (up to 45 ps at SS),
+  and they carry no early clock-to-output, so output hold timed from them is
+  up to 23.6 ps optimistic at SS (R19, see the integration notes). No parent
+  design has read the abstract or the models.
 - The `duplicates` report lists repeated code that was not taken into
   shared procedures, since that would change the scripts after the run of
   record: `flow/synth_units.tcl` repeats the 24 lines of cell mapping of
