@@ -264,4 +264,4 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - 0
      - 69,610 routed
      - not kept
-     - ECO of SINGLE_COMMIT: 100 cells added, routed to 0 markers; stopped in round 3 of the routed repair with RSZ-0074 at -0.6 ps setup, so no sign-off yet
+     - ECO of SINGLE_COMMIT: 100 cells added, routed to 0 markers; stopped in round 3 of the routed repair with RSZ-0074 at -0.6 ps setup by the flow's reference. Round 2 finished by hand passes sign-off's equiv, frozen, slack (+2.1 ps SS, +4.1 ps FF hold), electrical and routing; the rest not run

@@ -132,25 +132,55 @@ arrival, which the new flop and buffers move (round 2 timed against
 ``u_map_table.map[506]_reg``), so a port path can lose a few tenths of a
 picosecond between rounds. Which endpoint it is was not read before this
 record was written. RSZ-0074 says that the global route held for
-``net6139`` reaches one of its ten pins. A likely cause, not yet shown, is
-that round 2 took up the wires of the 202 scan-enable nets after its
-incremental global route had ended its bookkeeping, so their guides no
-longer match their pins; release 2.0's round 3 had nothing to repair and
-never read them.
+``net6139`` reaches one of its ten pins. That net is a logic net of release
+2.0, driven by the placement buffer ``place6139`` with ten loads, and the
+cause of the mismatch has not been found. Release 2.0's round 3 had nothing
+to repair and never built such trees.
 
-Not run yet: round 3 to its end, fill, GDS, abstract and views of the ECO,
-its sign-off (``signoff run signoff/hebe_rcu_eco.toml``) with ``--release``,
-and its own checks. Release 2.0 (R18, R19) stays the signed-off database,
-and release 2.1 is not recorded.
+Sign-off on round 2's database
+------------------------------
+
+Round 2's database was then finished by hand in a folder of its own
+(``flow/finish.tcl`` on a copy of ``5_3_eco_2.odb`` as ``5_eco.odb``: 238,353
+filler cells, the extraction again at -0.6 ps by the flow's own reference)
+and part of the ECO's sign-off was run on it (``signoff run
+signoff/hebe_rcu_eco.toml -D eco=build/eco_r2 --only
+equiv,frozen,slack,electrical,routing -j 8``)::
+
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  frozen       5 of 5 items passed, 229 s
+   PASS  electrical   13 of 13 items passed, 303 s
+   PASS  slack        36 of 36 items passed, 305 s
+   PASS  routing      6 of 6 items passed, 662 s
+
+=========================================== ========================= =========================
+Figure (sign-off report)                    Release 2.0 (R19)         ECO, round 2 finished
+=========================================== ========================= =========================
+Setup WNS, ``func``, SS / TT / FF           +2.0 / +125.8 / +180.1 ps +2.1 / +128.1 / +180.3 ps
+Hold WNS, SS / TT / FF                      +13.4 / +6.9 / +4.1 ps    +13.4 / +8.5 / +4.1 ps
+Router markers                              0                         0
+Cells added / removed / moved / resized                               100 / 0 / 0 / 0
+Nets rerouted                                                         250
+=========================================== ========================= =========================
+
+Sign-off picks its reference registers itself and finds no negative slack,
+so the -0.6 ps that stopped round 3 is the flow's reference pick alone. The
+size lies within the ECO's goals (120 cells, 500 nets). ``r19_eco_route.png``
+is this finished database (``final.png``, scaled).
+
+Not run yet: the rest of the ECO's sign-off (bench, gatesim, rtl, power, IR
+drop, DRC, LVS, goals and the others) with ``--release``, the own checks,
+the abstract and the views of the ECO, and a ``make`` target that finishes
+the ECO without round 3. Release 2.0 (R18, R19) stays the signed-off
+database, and release 2.1 is not recorded.
 
 Checks run on the ECO so far
 ----------------------------
 
 - On a trial edit of release 2.0's placed tree (``4_cts``), sign-off's
   ``equiv`` proved the edited netlist against the synthesized patched RTL
-  (6 of 6 items), and ``frozen`` passed with ``cells_added`` 73 and nothing
-  moved, removed or resized. The patch logic has changed since; the proof
-  has not been repeated on the run of record.
+  (6 of 6 items) before the patch logic took its final form; on round 2's
+  finished database above it passes again.
 - ``make test-eco`` on the patched copy: the model test (13 of 13) and its
   broken model, ``lock``, ``design``, ``bench`` (16 of 16, with
   ``single_commit_rate`` 1.000, commit and rename rates 4.00, recovery 4,

@@ -66,11 +66,13 @@ come from that run only.
 
 Release 2.1 adds the `SINGLE_COMMIT` bit of `CTRL` as an ECO on release
 2.0's routed database (`eco/`, `flow/eco.mk`, `signoff/hebe_rcu_eco.toml`).
-It is not recorded yet: in run R19 the ECO added 100 cells and routed to 0
-markers with setup at +1.9 ps and hold at +4.1 ps at FF after one repair
-round, and the next repair round stopped with a tool error (RSZ-0074)
-before fill and sign-off ([R19 record](runs/r19_single_commit_eco.rst)).
-Release 2.0 stays the signed-off database.
+It is not recorded yet. In run R19 the ECO added 100 cells and routed to 0
+markers, and round 3 of its routed repair stopped with a tool error
+(RSZ-0074). On round 2's database, finished by hand, sign-off's `equiv`,
+`frozen`, `slack`, `electrical` and `routing` pass: setup +2.1 ps at SS, hold
++4.1 ps at FF, 100 cells added and none moved, 250 nets rerouted
+([R19 record](runs/r19_single_commit_eco.rst)). The rest of its sign-off
+has not run. Release 2.0 stays the signed-off database.
 
 Release 2.0 is the database of run R18 and its hand-off views, the first
 that is signed off. `signoff run signoff/hebe_rcu.toml --release -j 3` on
@@ -131,15 +133,16 @@ Closed:
   `check_floorplan_bad`, `check_abstract_bad`, `check_views_bad`).
 
 Open:
-- The ECO of release 2.1 has no sign-off. In R19 round 3 of its routed
-  repair read -0.6 ps of setup on round 2's database and stopped with
-  RSZ-0074 on `net6139`, whose global route reaches one of its ten pins
-  (R19 record). Its fill, GDS, abstract, views, `signoff run` with
-  `--release` and own checks have not run, nor has `equiv` on its final
-  netlist; on an earlier trial edit `equiv` and `frozen` passed. A single
-  `make signoff` of a commit with the ECO has not run from a fresh clone;
-  R19 ran release 2.0's half in one pass and the ECO's half as a second
-  call.
+- The ECO of release 2.1 has no full sign-off. In R19 round 3 of its routed
+  repair read -0.6 ps of setup (the flow's reference pick) on round 2's
+  database and stopped with RSZ-0074 on `net6139`, whose global route
+  reaches one of its ten pins; the cause is not found. Round 2's database,
+  finished by hand, passes sign-off's `equiv`, `frozen`, `slack`,
+  `electrical` and `routing`, but the other checks, `--release`, the own
+  checks, the abstract and the views of the ECO have not run, and `make`
+  does not yet finish the ECO without round 3. A single `make signoff` of
+  a commit with the ECO has not run from a fresh clone; R19 ran release
+  2.0's half in one pass and the ECO's half as a second call.
 - Three mutants survive, 27 of 30 caught against a bar of 26. No port can
   show any of them at the specified clocks; the reasons stand as comments in
   `signoff/hebe_rcu.toml` (R12), since sign-off has no key that sets aside a
