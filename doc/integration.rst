@@ -313,9 +313,9 @@ Connecting the units
 Decode presents a group of up to four ops with any pattern of ``dec_valid``,
 and the group transfers at the end of a cycle in which ``dec_ready`` and a
 bit of ``dec_valid`` are high.
-Decode may change or withdraw a group that has not transferred. It must send
-at most one branch per group, because a second branch splits the group,
-costs a cycle and sets ``MULTI_BRANCH``. When ``dec_flush`` is high, decode
+Decode may change or withdraw a group that has not transferred. Decode
+should send at most one branch per group. A second branch is legal, but it
+splits the group, costs a cycle and sets ``MULTI_BRANCH``. When ``dec_flush`` is high, decode
 must discard every op it holds and afterwards present only the path that
 starts at ``dec_flush_seq``.
 
@@ -351,7 +351,10 @@ Resets
 
 Both resets are synchronous and active low, so keep ``clk`` and
 ``apb_pclk`` running while they are asserted. No port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. At power-up, with both clocks running,
+hold ``rst_n`` low until ``apb_presetn`` has been low at two ``apb_pclk``
+edges, because the core-side end of the crossing is cleared only through
+``apb_presetn``.
 
 =================== ===================================================== =====================================================
                     ``rst_n`` alone                                       ``apb_presetn`` alone
@@ -366,8 +369,9 @@ Leaves              The APB side of the crossing                          ``CTRL
 Ports               ``dec_ready``, ``ren_valid``, ``sq_valid``,           ``apb_pready``, ``apb_prdata`` and ``apb_pslverr``
                     ``sq_trap_valid``, ``stc_valid`` and ``dec_flush``    low in the same cycle as ``apb_presetn``
                     low from the third cycle after ``rst_n`` falls until
-                    two cycles after it rises, and completion reports
-                    ignored
+                    two cycles after it rises. A completion report in
+                    cycle *n* ignored when ``rst_n`` was low in cycle
+                    *n*-2
 APB access          Ends with ``apb_pslverr`` and no effect if it         An access in flight is abandoned, and none is
                     reaches the core during the reset                     accepted while ``apb_presetn`` is low
 =================== ===================================================== =====================================================
@@ -409,8 +413,9 @@ Offset      Name          Access Reset        Fields
 ``0x028``   ``TRAP``      RO     0            [7:0] last trap sequence number, [12:8] last cause
 =========== ============= ====== ============ ======================================================
 
-A write to a counter sets its count and wins over the count of that cycle.
-Counters wrap at 2^32 and count only while ``COUNT_EN`` is set. A
+A write to a counter sets its count. The edge at which each event counts,
+and the increments that a write drops, are given in the Hebe-RCU interface,
+section Registers. Counters wrap at 2^32 and count only while ``COUNT_EN`` is set. A
 ``MULTI_BRANCH`` event wins over a clear in the same cycle, and writes to the
 read-only bits of ``STATUS`` are ignored. ``TRAP`` loads at every exception,
 whatever ``COUNT_EN`` is.

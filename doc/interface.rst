@@ -14,7 +14,9 @@ Cycle *n* is the cycle after rising edge *n* of ``clk``. A signal "in cycle
 *n*" is the value that the receiving flop samples at edge *n+1*. Every
 core-clock output of the block is driven from a flop. Lane *i* of a per-lane bus of
 width *W* occupies bits ``[i*W +: W]``, and port *p* of a per-port bus
-likewise. Lane 0 is the oldest op of a group.
+likewise. Lane 0 is the oldest op of a group. Every field of a lane whose
+``dec_valid`` bit is low, and of a port whose ``cmp_valid`` bit is low, is
+ignored.
 
 A sequence number (``seq``) is 8 bits: a 7-bit index and a wrap bit. The
 live window runs from the commit pointer (the oldest uncommitted op) up to,
@@ -183,7 +185,11 @@ cycle with ``apb_psel`` and ``apb_penable`` high). A ``clk`` edge at the same
 instant as that ``apb_pclk`` edge does not count. The RTL always gives the
 fourth edge, but in silicon the request synchronizer can resolve one edge
 late and make it the fifth. Edge *w* lies at least two ``apb_pclk`` cycles
-before the cycle in which ``apb_pready`` ends the write.
+before the cycle in which ``apb_pready`` ends the write. A read returns the
+register as it stood in cycle *w*-1. An access ends with ``apb_pslverr``,
+and has no effect, when the internal core reset is active in cycle *w*-1.
+``apb_pclk`` may stop after the edge that ends an access and restart before
+the next one.
 
 Addresses are decoded on all 12 bits. The APB outputs are forced low while
 ``apb_presetn`` is low, in the same cycle, so no access ends in the first
@@ -231,9 +237,12 @@ order).
 A group with two or more branches is split: the lanes below the second
 branch are renamed first, and the remaining lanes are renamed in a later
 cycle as a group of their own (with their own checkpoint), keeping their
-lane positions. The split sets the sticky ``MULTI_BRANCH`` status bit.
+lane positions. A split whose first part is renamed in cycle *n* sets the
+sticky ``MULTI_BRANCH`` status bit at edge *n+2*, even if a squash then drops
+the group. A clear written at that edge loses.
 
-A checkpoint is released when its branch commits or is squashed.
+A checkpoint is released at the edge after the commit pointer passes its
+branch, or when its branch is squashed (see the recovery tables).
 
 Stalls
 ~~~~~~
@@ -358,9 +367,10 @@ sequence number allocated is the faulting op's own. An exception seen at the
 commit pointer in the cycle in which a mispredict would be selected (its
 cycle 1) wins, and the mispredict is dropped, since every mispredicting
 branch is younger. A mispredict selected one cycle earlier still squashes in
-its own cycle 2, and the exception's squash follows one cycle later with the
-older number. Reports that arrive during the
-exception are for squashed ops and are dropped.
+its own cycle 2, and the exception's squash follows two cycles later with the
+older number. A report in cycle 0 still marks its op, which the squash
+removes. Reports from cycle 1 on are outside the empty window, so they are
+dropped and counted in ``STALE``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -374,7 +384,8 @@ Completion and allocation of one scoreboard entry         Cannot meet: an entry 
                                                           window are dropped
 Completion for an op squashed in cycle 2 of a recovery    Dropped (outside the window), up to and after
                                                           cycle 3
-Mispredict and exception in one cycle                     The exception is taken, the mispredict dropped
+Exception seen at the commit pointer in a mispredict's    The exception is taken, the mispredict dropped
+selection cycle
 Two mispredicts in one cycle                              The older is taken, the younger dropped
 Mispredict of an op older than one being recovered        New recovery from the older branch
 Mispredict during an exception walk                       Dropped
@@ -393,7 +404,8 @@ Macro read and write of one word at one edge              Never issued by the bl
 Group presented while ``dec_ready`` is low                Not taken. After ``dec_flush`` decode presents
                                                           only the correct path
 Group in the skid entry at a squash                       Dropped
-APB access during a core reset                            Ends with ``apb_pslverr``, no effect
+APB access during a core reset                            Ends with ``apb_pslverr``, no effect, when the reset
+                                                          is active in cycle *w*-1
 APB access during an APB reset                            Not accepted (``apb_pready`` low)
 ========================================================= ==================================================
 
@@ -427,10 +439,26 @@ Offset      Name          Access Fields
 ``0x028``   ``TRAP``      RO     [7:0] last trap sequence number, [12:8] last cause
 =========== ============= ====== ======================================================
 
-Counters wrap at 2^32 and count only while ``COUNT_EN`` is set. A write to a
-counter wins over the count of that cycle. A ``MULTI_BRANCH`` event wins over
-a clear in the same cycle. Writes to the read-only bits of ``STATUS`` are
-ignored. ``TRAP`` loads at every exception, whatever ``COUNT_EN`` is.
+Bits not listed read as zero, and writes to them are ignored.
+
+Counters wrap at 2^32 and count only while ``COUNT_EN`` is set. ``COMMITS``
+adds the ops committed in cycle *n* at edge *n+2*, the edge that shows their
+stores on ``stc_*``; ``RENAMES`` adds a group taken from ``ren_*`` in cycle
+*n* at edge *n+2*; ``MISPRED`` and ``EXCEPT`` count at the edge that ends the
+squash cycle; ``STALE`` adds a report of cycle *n* at edge *n+3*. A counter
+written at edge *w* loses the increment of edge *w*, and a ``COUNT_EN``
+written at edge *w* governs the increments from edge *w+1*.
+
+``FREE`` is the count of the free-list FIFO. A rename in cycle *n* takes its
+tags at edge *n+1*, the old tags of ops committed in cycle *n* return at edge
+*n+3*, and a restore and each walk step move the head at their edges in the
+recovery tables of the Hebe-RCU specification.
+
+``RECOVERY`` is set in cycles 2 and 3 of a mispredict recovery and from cycle
+1 to cycle 3+\ *K* of an exception, where *K* is the number of walk steps:
+the cycles in which the recovery holds ``dec_ready`` low. A restart extends
+them. Writes to the read-only bits of ``STATUS`` are ignored. ``TRAP`` loads at every
+exception, whatever ``COUNT_EN`` is.
 
 Resets
 ------
@@ -440,11 +468,11 @@ window, scoreboard, rename registers, counters and ``CTRL`` (to ``0x2``, so
 ``SINGLE_COMMIT`` is clear). The block sees
 it two cycles late, through a reset pipeline. From the third cycle after
 ``rst_n`` falls until two cycles after it rises, ``dec_ready``, ``ren_valid``, ``sq_valid``,
-``sq_trap_valid``, ``stc_valid`` and ``dec_flush`` are low and completion
-reports are ignored. ``dec_ready`` rises in the third cycle after ``rst_n``
-is high again at the earliest. An APB access that reaches the core during a
-core reset ends with ``apb_pslverr`` and has no effect; the APB side is not
-reset.
+``sq_trap_valid``, ``stc_valid`` and ``dec_flush`` are low. A completion
+report in cycle *n* is ignored when ``rst_n`` was low in cycle *n*-2.
+``dec_ready`` rises in the third cycle after ``rst_n`` is high again at the
+earliest. The APB side is not reset, and an access during a core reset ends
+as the APB section gives.
 
 ``apb_presetn`` resets the APB side of the crossing and, through a
 synchronizer, the core-side end of it. It resets neither ``CTRL``

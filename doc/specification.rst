@@ -106,8 +106,9 @@ Stalls and the skid entry
 
 The group in D waits in R when any stall condition listed in the Hebe-RCU
 interface holds. ``dec_ready`` is a flop. It is set at an edge when, after that edge,
-D and the skid entry together hold at most one group and no recovery, walk,
-``HOLD`` or core reset is active. A group that decode presents in the first
+D and the skid entry together hold at most one group and no recovery or walk
+is active after that edge, and ``HOLD`` and the internal core reset were
+inactive in the cycle that the edge ends. A group that decode presents in the first
 cycle of a stall is therefore still taken, into the skid entry, and
 ``dec_ready`` is low from the next cycle. ``ren_ready`` reaches only flops
 (the O register, D, the skid entry and the ``dec_ready`` flop).
@@ -125,10 +126,11 @@ Cycle 1   Window filter, mispredict selection, decode to the 128 entries
 Edge 2    Scoreboard written (done, exception, cause)
 Cycle 2   Commit decided from the scoreboard alone. The four op-record banks and
           the PC banks are read at the commit-pointer register
-Edge 3    Commit pointer advanced, records registered, branch checkpoints released
-Edge 4    Old tags written at the free-list tail through the register between
-          regions E and B, ``stc_*`` registers loaded
+Edge 3    Commit pointer advanced, records registered
+Edge 4    Old tags loaded into the register between regions E and B, ``stc_*``
+          registers loaded, branch checkpoints released
 Cycle 4   ``stc_*`` driven
+Edge 5    Old tags written at the free-list tail
 ========= ==========================================================================
 
 Commit takes the longest run of up to four done ops without an exception
@@ -162,12 +164,12 @@ Cycle 1   Oldest mispredict in the window selected
 Edge 2    Six squash registers and ``dec_flush`` loaded with branch + 1. Allocation
           pointer set to branch + 1, which cuts the window. Branch marked done. D,
           skid and O cleared, and the group that transfers at this edge dropped.
-          Younger checkpoints released. Checkpoint index registered next to the
-          macros. ``dec_ready`` cleared
+          Checkpoint index registered next to the macros. ``dec_ready`` cleared
 Cycle 2   ``sq_*`` and ``dec_flush`` driven
 Edge 3    Snapshot macros take the read address
 Cycle 3   Snapshot at the macro outputs
-Edge 4    Map table and free-list head restored, ``dec_ready`` set
+Edge 4    Map table and free-list head restored, younger checkpoints released,
+          ``dec_ready`` set
 Edge 5    First correct-path group captured, on ``ren_*`` in cycle 6
 ========= ==========================================================================
 
@@ -186,13 +188,13 @@ When        Action
 =========== ========================================================================
 Edge 1      ``dec_ready`` cleared, rename held
 Edge 2      Squash, ``dec_flush`` and trap report loaded with the faulting op.
-            Window emptied, every checkpoint released, D, skid and O cleared
+            Window emptied, D, skid and O cleared
 Edge 3      Snapshot macros take the address of the oldest live checkpoint
 Edge 4      Map table and free-list head restored from it, if one is live
 Edge 4+k    Walk step *k* (1 to *K*): up to four records, youngest first, write
             their old tags into the map and move the head back by one per
             destination
-Edge 4+K    ``dec_ready`` set, high from cycle 4+K
+Edge 4+K    Every checkpoint released, ``dec_ready`` set, high from cycle 4+K
 =========== ========================================================================
 
 The walk covers *N* ops, from the oldest live checkpoint's branch down to

@@ -179,6 +179,12 @@ class HebeRcuModel:
         self.trap_seq = 0
         self.trap_cause = 0
 
+        # Effects that land one edge after the step that decides them
+        self.returning_tags = []
+        self.counts_due = dict.fromkeys(COUNTERS, 0)
+        self.multi_branch_due = False
+        self.multi_branch_edge = None
+
     # Window arithmetic
 
     def _age(self, seq):
@@ -205,7 +211,7 @@ class HebeRcuModel:
         return [self.records[(self.commit + step) % SCOREBOARD_DEPTH] for step in range(self.occupancy())]
 
     def pending_free_tags(self):
-        return [record.old_tag for record in self.commit_stage if record.op.dst_en]
+        return [record.old_tag for record in self.commit_stage if record.op.dst_en] + self.returning_tags
 
     def live_checkpoints(self):
         return self.checkpoint_count
@@ -274,14 +280,21 @@ class HebeRcuModel:
             self._reset_core()
             return
 
+        # Land what the edge before decided: freed tags at the tail, counts, MULTI_BRANCH
+        self._land()
+
         # Decide from this cycle's state
         writes, stale, selected = self._filter_reports()
         committed, fault = self._decide_commit()
         exception_squash = self.exception is not None and self.exception["phase"] == "detected"
         mispredict_squash = selected is not None and not exception_squash
-        part = None
-        if not exception_squash and not mispredict_squash:
-            part = self._next_part(ports["ren_ready"])
+        part = self._next_part(ports["ren_ready"])
+
+        # A split sets MULTI_BRANCH even when the squash at this edge drops its group
+        if part is not None and part[1]:
+            self.multi_branch_due = True
+        if exception_squash or mispredict_squash:
+            part = None
 
         # Clear one-cycle outputs
         self.flush_seq = None
@@ -299,13 +312,14 @@ class HebeRcuModel:
             self.done[index] = True
             self.exception_flag[index] = report.exc
             self.cause[index] = report.cause
-        self._count("STALE", stale)
+        self._count_later("STALE", stale)
 
         # Capture completion ports
         self.captured = self._capture(ports)
 
         # Hand the renamed group to the queues
         if self.renamed_group is not None and ports["ren_ready"]:
+            self._count_later("RENAMES", len(self.renamed_group))
             self.renamed_group = None
 
         # Rename
@@ -390,20 +404,32 @@ class HebeRcuModel:
     def _commit(self, committed):
         self.commit_stage = committed
         self.commit = (self.commit + len(committed)) % SEQUENCE_SPACE
-        self._count("COMMITS", len(committed))
 
-        # Release the checkpoint of each committed branch
+    # At the edge after the commit pointer moves: stores on stc_*, COMMITS,
+    # checkpoints of committed branches released, old tags on their way to the tail
+    def _retire(self, committed):
+        self.returning_tags = [record.old_tag for record in committed if record.op.dst_en]
+        self.store_commits = [(slot, record.seq) for slot, record in enumerate(committed) if record.op.store]
+        self._count("COMMITS", len(committed))
         for record in committed:
             if record.op.branch:
                 self.checkpoint_count -= 1
 
-    def _retire(self, committed):
-        freed = [record.old_tag for record in committed if record.op.dst_en]
+    def _land(self):
+        freed = self.returning_tags
         for tag in freed:
             self.free_slots[self.free_tail % FREE_DEPTH] = tag
             self.free_tail += 1
+        self.returning_tags = []
 
-        self.store_commits = [(slot, record.seq) for slot, record in enumerate(committed) if record.op.store]
+        for name, amount in self.counts_due.items():
+            self._count(name, amount)
+        self.counts_due = dict.fromkeys(COUNTERS, 0)
+
+        if self.multi_branch_due:
+            self.multi_branch = True
+            self.multi_branch_edge = self.cycle
+            self.multi_branch_due = False
 
     # Rename
 
@@ -496,11 +522,9 @@ class HebeRcuModel:
         for register, tag in local.items():
             self.map_table[register] = tag
         self.renamed_group = group
-        self._count("RENAMES", len(part))
 
         if rest:
             self.decode_buffer[0] = rest
-            self.multi_branch = True
         else:
             self.decode_buffer.pop(0)
 
@@ -512,21 +536,24 @@ class HebeRcuModel:
         self.decode_buffer.clear()
         self.renamed_group = None
 
-        # Keep the branch checkpoint and release every younger one
-        oldest = (self.checkpoint_next - self.checkpoint_count) % CHECKPOINTS
-        self.checkpoint_count = (report.ckpt - oldest) % CHECKPOINTS + 1
-        self.checkpoint_next = (report.ckpt + 1) % CHECKPOINTS
-
         # The snapshot is read in the next cycle and restored at the edge after it.
         self.recovery = {"edges": 2, "checkpoint": report.ckpt}
-        self._count("MISPRED", 1)
+        self._count_later("MISPRED", 1)
 
     def _advance_recovery(self):
         if self.recovery is None:
             return
         self.recovery["edges"] -= 1
         if self.recovery["edges"] == 0:
-            self._restore(self.recovery["checkpoint"])
+            branch = self.recovery["checkpoint"]
+            self._restore(branch)
+
+            # Keep the branch checkpoint and release every younger one. A branch
+            # that committed and was released at this edge takes them all.
+            oldest = (self.checkpoint_next - self.checkpoint_count) % CHECKPOINTS
+            kept = (branch - oldest) % CHECKPOINTS + 1
+            self.checkpoint_count = kept if kept <= self.checkpoint_count else 0
+            self.checkpoint_next = (branch + 1) % CHECKPOINTS
             self.recovery = None
 
     def _restore(self, index):
@@ -544,7 +571,7 @@ class HebeRcuModel:
         self.trap = (self.cause[index], fault, record.op.pc)
         self.trap_seq = fault
         self.trap_cause = self.cause[index]
-        self._count("EXCEPT", 1)
+        self._count_later("EXCEPT", 1)
 
         # Start from the oldest live checkpoint, else from the youngest op
         restore = None
@@ -552,8 +579,6 @@ class HebeRcuModel:
         if self.checkpoint_count:
             restore = (self.checkpoint_next - self.checkpoint_count) % CHECKPOINTS
             start = self.checkpoints[restore].branch_seq
-            self.checkpoint_next = restore
-        self.checkpoint_count = 0
         walk = [(start - step) % SEQUENCE_SPACE for step in range((start - fault) % SEQUENCE_SPACE + 1)]
 
         self.alloc = fault
@@ -581,7 +606,12 @@ class HebeRcuModel:
                     self.map_table[record.op.dst] = record.old_tag
                     self.free_head -= 1
             del walk[:WALK_PER_CYCLE]
+
+            # The last step releases every checkpoint
             if not walk:
+                if self.exception["restore"] is not None:
+                    self.checkpoint_next = self.exception["restore"]
+                self.checkpoint_count = 0
                 self.exception = None
 
     # Registers
@@ -589,6 +619,9 @@ class HebeRcuModel:
     def _count(self, name, amount):
         if self.count_enable and amount:
             self.counters[name] = (self.counters[name] + amount) % (1 << 32)
+
+    def _count_later(self, name, amount):
+        self.counts_due[name] += amount
 
     def read_register(self, offset):
         name = REGISTER_MAP.get(offset)
@@ -619,6 +652,8 @@ class HebeRcuModel:
         elif name == "STATUS":
             if value & 1:
                 self.multi_branch = False
+                # A MULTI_BRANCH set at the edge of the write wins over the clear
+                self.multi_branch = self.multi_branch_edge == self.cycle - 1
         else:
             self.counters[name] = value & 0xFFFFFFFF
         return False

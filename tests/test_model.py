@@ -267,7 +267,8 @@ def case_rename_commit():
     for _ in range(6):
         bench.step()
         commits.append(bench.rcu.counters["COMMITS"])
-    expect_equal(commits[:3], [4, 6, 6], "commit count after each cycle")
+    # COMMITS counts at the edge that loads the stores into stc_*, two edges after the decision
+    expect_equal(commits[:4], [0, 4, 6, 6], "COMMITS after each cycle")
     stores = [(index, store_commits(out)) for index, out in enumerate(bench.trace[-6:]) if out["stc_valid"]]
     expect_equal(stores, [(2, [2])], "store commit two cycles after its commit")
 
