@@ -100,28 +100,31 @@ $(PNR_DIR)/5_1_edit.odb: $(PNR_DIR)/5_1_edit.md5
 
 # Routed repair rounds
 # Round 2 repairs the edit on its extraction. Its database is then timed at SS
-# and at FF, each in a session of its own as sign-off reads them
-# (eco/check_round.tcl), and passed on when both are met; otherwise round 3
+# and at FF in both modes, each in a session of its own as sign-off reads them
+# (eco/check_round.tcl), and passed on when all four are met; otherwise round 3
 # repairs what is left. In R19 round 3 read round 2's wires at -0.6 ps on one
 # port path with both corners loaded, where sign-off found +2.1 ps, and its
 # repair stopped with a tool error (RSZ-0074).
 ECO_CHECK_LIBS_ss = $(LIB_SS)
 ECO_CHECK_LIBS_ff = $(LIB_FF)
-eco_check = ( for corner in ss ff; do \
+ECO_CHECK_SESSIONS = ss:func ss:shift ff:func ff:shift
+eco_check = ( for session in $(ECO_CHECK_SESSIONS); do \
+	  corner=$${session%%:*}; mode=$${session\#*:}; \
 	  case $$corner in ss) libs='$(strip $(ECO_CHECK_LIBS_ss))';; ff) libs='$(strip $(ECO_CHECK_LIBS_ff))';; esac; \
-	  ECO_CHECK_CORNER=$$corner ECO_CHECK_LIBS="$$libs" ECO_INPUT=5_3_eco_2 $(LATE_RUN) eco/check_round.tcl || exit $$?; \
+	  ECO_CHECK_CORNER=$$corner ECO_CHECK_MODE=$$mode ECO_CHECK_LIBS="$$libs" ECO_INPUT=5_3_eco_2 \
+	    $(LATE_RUN) eco/check_round.tcl || exit $$?; \
 	done )
 ECO_CHECK_LOG = $(PNR_DIR)/logs/5_3_eco_check.log
-eco_last_round = ( if [ "$$(grep -c '^ECO: check of 5_3_eco_2 at .*, met$$' $(ECO_CHECK_LOG))" = 2 ]; then \
+eco_last_round = ( if [ "$$(grep -c '^ECO: check of 5_3_eco_2 at .*, met$$' $(ECO_CHECK_LOG))" = $(words $(ECO_CHECK_SESSIONS)) ]; then \
 	  cp $(PNR_DIR)/5_3_eco_2.odb $(PNR_DIR)/5_eco.odb && cp $(PNR_DIR)/5_3_eco_2.spef $(PNR_DIR)/5_eco.spef && \
-	  echo "ECO: round 3 has nothing to repair, with each corner timed alone"; \
+	  echo "ECO: round 3 has nothing to repair, with each corner and mode timed alone"; \
 	else \
 	  $(call eco_round,3,5_3_eco_2,5_eco); \
 	fi )
 
 $(PNR_DIR)/5_3_repair.md5: $(PNR_DIR)/5_1_edit.odb pnr_force
 	$(call pnr_stamp,$(PNR_DIR)/5_1_edit.odb $(PNR_DIR)/5_1_edit.spef flow/stage.tcl flow/layer_rc.tcl flow/eco.tcl \
-	  eco/check_round.tcl $(ECO_CHECK_LIBS_ff),$(ECO_SETTINGS))
+	  eco/check_round.tcl constraints/func.sdc constraints/shift.sdc $(ECO_CHECK_LIBS_ff),$(ECO_SETTINGS))
 
 $(PNR_DIR)/5_3_repair.done: $(PNR_DIR)/5_3_repair.md5
 	$(call pnr_step,5_3_eco_2,$(call eco_round,2,5_1_edit,5_3_eco_2))
