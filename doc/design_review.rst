@@ -195,7 +195,9 @@ The status below rests only on the recorded runs. A passing bench run shows
 the cases that the run drives, with the project's own macro models. In run
 R18 sign-off ran the twelve bench runs on the RTL (``bench``) and on the
 synthesized and final netlists (``gatesim``, 24 of 24), on the final
-database of the block.
+database of the block. In run R20 it ran the twelve runs of release 2.1,
+``single_commit`` among them, on the patched RTL and on the ECO's
+synthesized and final netlists (24 of 24).
 
 .. list-table::
    :header-rows: 1
@@ -273,16 +275,17 @@ database of the block.
        rule replaced by a signed compare against the last kept op,
        ``full_window`` fails and the other eleven runs still pass.
    * - 14
-     - Covering run passes on the RTL
+     - Covering run passes
      - ``single_commit`` passes on the patched RTL in the ECO's bench
-       (``make test-eco`` in the CI run of commit 946024e, 16 of 16 items)
-       and fails on release 2.0's RTL. It predicts edge *w* of every
-       ``CTRL`` write from the APB timing and checks that the commit of that
-       cycle follows the new value. The final netlist of the ECO has not yet
-       been simulated (see the R19 record).
+       (``make test-eco`` in the CI run of commit 946024e, and sign-off
+       ``bench`` in R20, 16 of 16 items), on the ECO's synthesized and final
+       netlists (``gatesim`` in R20, 24 of 24), and fails on release 2.0's
+       RTL. It predicts edge *w* of every ``CTRL`` write from the APB timing
+       and checks that the commit of that cycle follows the new value.
    * - 15
-     - Covering run passes on the RTL
-     - ``single_commit`` passes on the patched RTL as above. It lets
+     - Covering run passes
+     - ``single_commit`` passes on the patched RTL and on the ECO's final
+       netlist as above. It lets
        ``apb_presetn`` fall before and after the end of a ``CTRL`` write's
        first access cycle, with the bit set and clear, and checks that the
        write has no effect in the first case and takes effect in the second.

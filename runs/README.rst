@@ -265,3 +265,15 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - 69,610 routed
      - not kept
      - ECO of SINGLE_COMMIT: 100 cells added, routed to 0 markers; stopped in round 3 of the routed repair with RSZ-0074 at -0.6 ps setup by the flow's reference. Round 2 finished by hand passes sign-off's equiv, frozen, slack (+2.1 ps SS, +4.1 ps FF hold), electrical and routing; the rest not run
+   * - `R20 <r20_single_commit_release.rst>`_
+     - 2026-12-22
+     - Fresh clone of 0560569 (``make eco``), then 43657ab (``make eco-signoff``, ``make eco-views``, release run)
+     - Sign-off of the ECO with ``--release``, own checks, views
+     - +2.1
+     - 0.0
+     - +4.1 at FF
+     - 0
+     - 0
+     - 69,610 routed
+     - 8,351 um² cells
+     - Release 2.1 signed off: the ECO adds 100 cells and moves none; round 2's database passes the new pass-on check at SS and FF in both modes, so round 3 does not run. SIGNOFF PASS (30, and 31 with ``--release``), all six own checks, views checked

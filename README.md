@@ -16,38 +16,42 @@ load-store unit's data TLB.
 
 ## Targets and results
 
-The sign-off command and the project's own checks pass on `hebe_rcu` in run
-R18: `SIGNOFF PASS hebe_rcu: 29 passed`, and `scan_sim`, `xcheck`,
-`floorplan`, `clock_tree` and `abstract` pass. `signoff/pending` is empty.
+Release 2.1, which adds the `SINGLE_COMMIT` bit of `CTRL` as an ECO on release
+2.0's routed database, is signed off in run R20: the ECO's sign-off ended
+`SIGNOFF PASS hebe_rcu: 30 passed`, its release run `31 passed`, and the own
+checks `scan_sim`, `xcheck`, `floorplan`, `clock_tree` and `abstract` pass on
+its database. `signoff/pending` is empty. R20 ran in one clone: `make eco`
+from a fresh clone of 0560569 rebuilt release 2.0 to its routed repair with
+every figure of R19, and after a fast-forward to 43657ab `make
+eco-signoff`, `make eco-views` and the release run finished the ECO (see the
+[R20 record](runs/r20_single_commit_release.rst)).
 
-R18 ran in a fresh clone of commit 002f887 in two make calls, the second
-after a fast-forward to d6cb82d, which leaves out the move that crashed the
-tool (signal 11) in the routed repair. Run R19, a fresh clone of ca8b09f
-with the flow of d6cb82d, ran the same flow in one pass of `make signoff
-THREADS=7` (4 hours 15 minutes on this machine) and gave every figure of R18
-to the last digit, so the figures below stand for both. See the
-[R18 record](runs/r18_two_corner_balance_signoff.rst) and the
-[R19 record](runs/r19_single_commit_eco.rst).
+Release 2.0 is the database of R18, whose flow R19 ran again in one pass of
+`make signoff THREADS=7` from a fresh clone, with every figure of R18 to the
+last digit ([R18 record](runs/r18_two_corner_balance_signoff.rst),
+[R19 record](runs/r19_single_commit_eco.rst)). Rows that the ECO does not
+change name R18.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | +2.0 ps setup at SS, +125.8 ps at TT, +180.1 ps at FF, in `func` | R18, 002f887 + d6cb82d |
-| Hold at SS, TT and FF, both modes | no negative slack | +13.4 ps at SS, +6.9 ps at TT, +4.1 ps at FF | R18, 002f887 + d6cb82d |
-| Slew, capacitance, fanout | Liberty's limits | no pin over; worst slew 281 ps at SS and 278 ps at FF against 320 ps | R18, 002f887 + d6cb82d |
-| Port-register arrival, `clk` | within 30 ps of the mean (plan); sign-off 58.8 ps | own check 17.2 ps at SS and 26.7 ps at FF; sign-off 18.4, 22.7 and 27.0 ps at SS, TT and FF | R18, 002f887 + d6cb82d |
-| Sustained commit rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R18 (`+test=workload`) |
-| Sustained rename rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R18 (`+test=workload`) |
-| Mispredict report to restored map and free-list head | at most 5 cycles | 4 on the RTL and on the final netlist | R18 (`+test=mispredict`) |
-| Mispredict report to squash at the queues | at most 5 cycles | 2 on the RTL and on the final netlist | R18 (`+test=mispredict`) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | +2.1 ps setup at SS, +128.1 ps at TT, +180.3 ps at FF, in `func` (release 2.0: +2.0, +125.8, +180.1) | R20, 0560569 + 43657ab |
+| Hold at SS, TT and FF, both modes | no negative slack | +13.4 ps at SS, +8.5 ps at TT, +4.1 ps at FF (release 2.0: +13.4, +6.9, +4.1) | R20, 0560569 + 43657ab |
+| Slew, capacitance, fanout | Liberty's limits | no pin over; worst slew 281 ps at SS and 278 ps at FF against 320 ps | R20, 0560569 + 43657ab |
+| Port-register arrival, `clk` | within 30 ps of the mean (plan); sign-off 58.8 ps | own check 17.3 ps at SS and 26.7 ps at FF; sign-off 18.5, 22.8 and 27.0 ps at SS, TT and FF | R20, 0560569 + 43657ab |
+| Sustained commit rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R20 (`+test=workload`) |
+| Sustained rename rate | at least 3.99 per cycle | 4.00 on the RTL and on the final netlist | R20 (`+test=workload`) |
+| Commit rate with `SINGLE_COMMIT` set | 1 op per cycle (release 2.1) | 1.000 on the RTL and on the final netlist | R20 (`+test=single_commit`) |
+| Mispredict report to restored map and free-list head | at most 5 cycles | 4 on the RTL and on the final netlist | R20 (`+test=mispredict`) |
+| Mispredict report to squash at the queues | at most 5 cycles | 2 on the RTL and on the final netlist | R20 (`+test=mispredict`) |
 | Box area | at most 29,500 um² | 29,488 um² (171.72 um square, L of 19,659 um²) | R18, 002f887 + d6cb82d |
-| Size | about 48,000 cells as placed (plan) | 64,233 synthesized; 69,510 standard cells routed | R18, 002f887 + d6cb82d |
-| Utilization over the L | 52% at floorplan | 52.4% at floorplan, 59.1% routed | R18, 002f887 + d6cb82d |
-| SLVT share | at most 28% of cells | 1.6% | R18, 002f887 + d6cb82d |
+| Size | about 48,000 cells as placed (plan) | 64,233 synthesized (release 2.0); 69,610 standard cells routed, 100 of them added by the ECO | R20, 0560569 + 43657ab |
+| Utilization over the L | 52% at floorplan | 52.4% at floorplan, 59.1% routed | R20, 0560569 + 43657ab |
+| SLVT share | at most 28% of cells | 1.6% | R20, 0560569 + 43657ab |
 | Macros | 16, N or MY, pins toward channels | 16, legal, 9 um channels | R18, 002f887 + d6cb82d |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals (clock nets M4 to M7), supply pins on M9 | R18, 002f887 + d6cb82d |
-| Static IR drop | at most 2% per rail | 1.45% on VDD, 1.41% on VSS | R18, 002f887 + d6cb82d |
-| Routing, DRC, LVS | clean | no router marker; DRC and LVS pass (register files as black boxes) | R18, 002f887 + d6cb82d |
-| Power | (recorded) | 134.8 mW on the workload at TT | R18, 002f887 + d6cb82d |
+| Static IR drop | at most 2% per rail | 1.45% on VDD, 1.41% on VSS | R20, 0560569 + 43657ab |
+| Routing, DRC, LVS | clean | no router marker; DRC and LVS pass (register files as black boxes) | R20, 0560569 + 43657ab |
+| Power | (recorded) | 134.8 mW on the workload at TT | R20, 0560569 + 43657ab |
 
 The size is over the plan's estimate. The window cannot move to 96, since
 the sequence arithmetic needs a power of two, so the specification's planned
@@ -64,15 +68,17 @@ come from that run only.
 
 ## Releases
 
-Release 2.1 adds the `SINGLE_COMMIT` bit of `CTRL` as an ECO on release
-2.0's routed database (`eco/`, `flow/eco.mk`, `signoff/hebe_rcu_eco.toml`).
-It is not recorded yet. In run R19 the ECO added 100 cells and routed to 0
-markers, and round 3 of its routed repair stopped with a tool error
-(RSZ-0074). On round 2's database, finished by hand, sign-off's `equiv`,
-`frozen`, `slack`, `electrical` and `routing` pass: setup +2.1 ps at SS, hold
-+4.1 ps at FF, 100 cells added and none moved, 250 nets rerouted
-([R19 record](runs/r19_single_commit_eco.rst)). The rest of its sign-off
-has not run. Release 2.0 stays the signed-off database.
+Release 2.1 is the database of run R20 and its hand-off views in
+`build/eco/views`: release 2.0's routed database with the `SINGLE_COMMIT`
+ECO (`eco/`, `flow/eco.mk`, `signoff/hebe_rcu_eco.toml`). The ECO adds 100
+cells (97 by the edit, 3 by its routed repair), moves, removes and resizes
+none, and reroutes 250 nets. `signoff run signoff/hebe_rcu_eco.toml
+--release -j 4` on R20's build, at commit 43657ab, ended:
+
+    SIGNOFF PASS hebe_rcu: 31 passed; not applicable: antenna, levels, faults
+
+R20's ECO views pass `make check_views` at SS, TT and FF, and
+`check_views_bad` fails as it must (R20 record).
 
 Release 2.0 is the database of run R18 and its hand-off views, the first
 that is signed off. `signoff run signoff/hebe_rcu.toml --release -j 3` on
@@ -106,7 +112,16 @@ Closed:
   routing, the routed repair in up to three rounds, fill, GDS, the hand-off
   abstract and the hand-off views.
 - Every check of the sign-off command passes in R18, as in R13, R15 and R17
-  (see Releases for the release runs).
+  (see Releases for the release runs), and on the ECO of release 2.1 in R20.
+- The `SINGLE_COMMIT` ECO of release 2.1, under make on release 2.0's routed
+  database: the edit finds every register and pin by name, adds the new scan
+  flop beside `HOLD` on its clock leaf and in chain 6, and places the patch
+  logic by its loads; the touched nets are routed, one repair round follows,
+  and a pass-on check times its database one corner and one mode a session
+  as sign-off does. In R20 sign-off's `equiv` proves the routed netlist
+  against the patched RTL, `frozen` finds release 2.0's ports, pins, outline
+  and placement unchanged, and `gatesim` runs `single_commit` on the final
+  netlist.
 - Port-register clock arrival of `clk`: 17.2 ps from the mean at SS and
   26.7 ps at FF against the plan's 30 ps aim (own check `clock_tree`,
   R18). The latest port registers, at the top of the left leg, hang on
@@ -133,16 +148,14 @@ Closed:
   `check_floorplan_bad`, `check_abstract_bad`, `check_views_bad`).
 
 Open:
-- The ECO of release 2.1 has no full sign-off. In R19 round 3 of its routed
-  repair read -0.6 ps of setup (the flow's reference pick) on round 2's
-  database and stopped with RSZ-0074 on `net6139`, whose global route
-  reaches one of its ten pins; the cause is not found. Round 2's database,
-  finished by hand, passes sign-off's `equiv`, `frozen`, `slack`,
-  `electrical` and `routing`, but the other checks, `--release`, the own
-  checks, the abstract and the views of the ECO have not run, and `make`
-  does not yet finish the ECO without round 3. A single `make signoff` of
-  a commit with the ECO has not run from a fresh clone; R19 ran release
-  2.0's half in one pass and the ECO's half as a second call.
+- A single `make signoff` of a commit with the ECO, from a fresh clone, has
+  not finished in a recorded run: R20 rebuilt release 2.0 with `make eco`
+  and finished the ECO in later calls in the same clone.
+- In the flow's own two-corner sessions the finish stage of the ECO reads
+  its wires at -0.6 ps on one port path, where sign-off and the ECO's
+  pass-on check, one corner a session, read +2.1 ps (R20). The two-corner
+  reading is pessimistic by a few picoseconds on port paths, but the routed
+  repair of release 2.0 still judges its rounds by it.
 - Three mutants survive, 27 of 30 caught against a bar of 26. No port can
   show any of them at the specified clocks; the reasons stand as comments in
   `signoff/hebe_rcu.toml` (R12), since sign-off has no key that sets aside a
@@ -211,7 +224,7 @@ counts as signed off.
 | `make abstract check_abstract` | Hand-off LEF of the L and its read-back check |
 | `make views check_views` | Hand-off views in `build/views` and the check of the Liberty models against the flat block |
 | `make eco-src eco-synth` | Copies the RTL, model and testbench to `build/eco/src`, applies the patches in `eco/`, and synthesizes the patched RTL as the ECO's reference netlist |
-| `make eco-route eco-finish eco-views` | The ECO on release 2.0's routed database in `build/eco/pnr`: the edit, routing of the touched nets, the routed repair rounds where timing asks for them, fill, GDS, abstract and the hand-off views in `build/eco/views` with their checks |
+| `make eco-route eco-finish eco-views` | The ECO on release 2.0's routed database in `build/eco/pnr`: the edit, routing of the touched nets, one routed repair round, a pass-on check of its database at SS and FF in both modes, each in a session of its own, and a second round only where that check finds a miss; then fill, GDS, abstract and the hand-off views in `build/eco/views` with their checks |
 | `make eco-signoff` | Sign-off of the ECO (`signoff/hebe_rcu_eco.toml`) and the own checks on its database, with a summary in `build/eco/signoff_full/summary.txt` |
 | `make signoff` | Builds release 2.0 to GDS and runs the whole `signoff run` with `--record` and the own checks (summary in `build/signoff_full/summary.txt`), then does the same for the ECO |
 | `make correlate` | Compares the global-route estimate with the extraction and refits `flow/layer_rc.tcl` |
@@ -226,7 +239,9 @@ skips the routed repair. In R18 on 7 threads, synthesis took 1.5 minutes,
 placement 12.7, the clock tree 4.5, the two balance passes 3.7, global
 route 8.9, detailed route 29.9, the three rounds of routed repair 20.8, 18.0 and 1.5,
 fill, GDS and abstract 3.1, and the sign-off command about 29
-minutes.
+minutes. In R20, on another machine of the same kind, the ECO took 29
+minutes from the edit to the abstract (routing 11.5, repair 13.1, pass-on
+check 2.0) and its sign-off command 21.
 
 ## Test
 
