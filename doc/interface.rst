@@ -443,13 +443,13 @@ Bits not listed read as zero, and writes to them are ignored.
 
 Counters wrap at 2^32 and count only while ``COUNT_EN`` is set. ``COMMITS``
 adds the ops committed in cycle *n* at edge *n+2*, the edge that shows their
-stores on ``stc_*``; ``RENAMES`` adds a group taken from ``ren_*`` in cycle
-*n* at edge *n+2*; ``MISPRED`` and ``EXCEPT`` count at the edge that ends the
-squash cycle; ``STALE`` adds a report of cycle *n* at edge *n+3*. A counter
-written at edge *w* loses the increment of edge *w*, and a ``COUNT_EN``
-written at edge *w* governs the increments from edge *w+1*.
+stores on ``stc_*``, ``RENAMES`` adds a group taken from ``ren_*`` in cycle
+*n* at edge *n+2*, ``MISPRED`` and ``EXCEPT`` count at the edge that ends the
+squash cycle, and ``STALE`` adds a report of cycle *n* at edge *n+3*; a
+counter written at edge *w* loses the increment of edge *w*, and a
+``COUNT_EN`` written at edge *w* governs the increments from edge *w+1*.
 
-``FREE`` is the count of the free-list FIFO. A rename in cycle *n* takes its
+``FREE`` is the count of the free-list FIFO: a rename in cycle *n* takes its
 tags at edge *n+1*, the old tags of ops committed in cycle *n* return at edge
 *n+3*, and a restore and each walk step move the head at their edges in the
 recovery tables of the Hebe-RCU specification.

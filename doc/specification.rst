@@ -105,9 +105,9 @@ Stalls and the skid entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The group in D waits in R when any stall condition listed in the Hebe-RCU
-interface holds. ``dec_ready`` is a flop. It is set at an edge when, after that edge,
-D and the skid entry together hold at most one group and no recovery or walk
-is active after that edge, and ``HOLD`` and the internal core reset were
+interface holds. ``dec_ready`` is a flop. It is set at an edge when D and
+the skid entry together hold at most one group and no recovery or walk is
+active after that edge, and ``HOLD`` and the internal core reset were
 inactive in the cycle that the edge ends. A group that decode presents in the first
 cycle of a stall is therefore still taken, into the skid entry, and
 ``dec_ready`` is low from the next cycle. ``ren_ready`` reaches only flops
