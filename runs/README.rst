@@ -277,3 +277,15 @@ did not reach, and "not kept" a figure that was measured but has no log.
      - 69,610 routed
      - 8,351 um² cells
      - Release 2.1 signed off: the ECO adds 100 cells and moves none; round 2's database passes the new pass-on check at SS and FF in both modes, so round 3 does not run. SIGNOFF PASS (30, and 31 with ``--release``), all six own checks, views checked
+   * - `R20b <r20_single_commit_release.rst>`_
+     - 2026-12-22
+     - Fresh clone of bebde16, fast-forwarded to 43657ab during detailed routing
+     - ``make signoff`` in one call: release 2.0 and the ECO
+     - +2.1
+     - 0.0
+     - +4.1 at FF
+     - 0
+     - 0
+     - 69,610 routed
+     - 8,351 um² cells
+     - Both configurations SIGNOFF PASS and all six own checks on both, in 2 h 42 min; release 2.0 as R18 and the ECO as R20 to the last digit

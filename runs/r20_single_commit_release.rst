@@ -18,9 +18,8 @@ with three make calls and one release run:
    build/signoff/hebe_rcu_eco_release``, 23 min.
 
 Release 2.0's sign-off was not run again in this folder. A second fresh
-clone, of commit bebde16 and fast-forwarded to 43657ab before its ECO half
-began, runs ``make signoff THREADS=7`` in one call beside it; its result is
-not part of this record.
+clone, R20b, ran ``make signoff THREADS=7`` in one call beside it (see One
+make signoff from a fresh clone).
 
 Release 2.0, rebuilt
 --------------------
@@ -151,6 +150,29 @@ underated, as in R19.
 
 ``r20_eco_route.png`` is the finished database (``final.png``, scaled).
 ``runs/signoff.csv`` is the ``--record`` of the second call.
+
+One make signoff from a fresh clone
+-----------------------------------
+
+R20b is a fresh clone of commit bebde16 in a second folder, with one call of
+``make signoff THREADS=7``, from 02:55 to 05:38 (2 h 42 min, beside R20 and
+a CI run). While its release 2.0 half was in detailed routing, the clone was
+fast-forwarded to 43657ab, which changes the ECO's pass-on check and no
+input of release 2.0's stages; the ECO half's make started after that and
+read the new files. It ended::
+
+   SIGNOFF PASS hebe_rcu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff: PASS, all 6 checks passed
+   ...
+   SIGNOFF PASS hebe_rcu: 30 passed; not applicable: antenna, levels, faults, record
+   signoff: PASS, all 6 checks passed
+   signoff: release 2.0 exit 0, ECO exit 0
+
+Release 2.0's figures are R18's to the last digit (setup +1.965 ps at SS,
+hold +4.065 ps at FF, 69,510 cells), and every figure of the ECO's sign-off
+report equals R20's but the RTL simulation time; its ``--record`` wrote the
+same ``runs/signoff.csv``. The ECO's stages took 31.2 minutes from the edit
+to the abstract (routing 10.7, round 2 15.2, the check 2.5).
 
 Not run
 -------

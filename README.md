@@ -24,7 +24,11 @@ its database. `signoff/pending` is empty. R20 ran in one clone: `make eco`
 from a fresh clone of 0560569 rebuilt release 2.0 to its routed repair with
 every figure of R19, and after a fast-forward to 43657ab `make
 eco-signoff`, `make eco-views` and the release run finished the ECO (see the
-[R20 record](runs/r20_single_commit_release.rst)).
+[R20 record](runs/r20_single_commit_release.rst)). Beside it, R20b ran `make
+signoff THREADS=7` in one call from a fresh clone (of bebde16, fast-forwarded
+to 43657ab during detailed routing, which changes no input of release 2.0):
+both configurations ended SIGNOFF PASS with all six own checks, in 2 hours 42
+minutes, with R18's and R20's figures to the last digit.
 
 Release 2.0 is the database of R18, whose flow R19 ran again in one pass of
 `make signoff THREADS=7` from a fresh clone, with every figure of R18 to the
@@ -148,9 +152,6 @@ Closed:
   `check_floorplan_bad`, `check_abstract_bad`, `check_views_bad`).
 
 Open:
-- A single `make signoff` of a commit with the ECO, from a fresh clone, has
-  not finished in a recorded run: R20 rebuilt release 2.0 with `make eco`
-  and finished the ECO in later calls in the same clone.
 - In the flow's own two-corner sessions the finish stage of the ECO reads
   its wires at -0.6 ps on one port path, where sign-off and the ECO's
   pass-on check, one corner a session, read +2.1 ps (R20). The two-corner
