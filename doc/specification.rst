@@ -175,7 +175,8 @@ Edge 5    First correct-path group captured, on ``ren_*`` in cycle 6
 
 The squash time is 2 cycles and the recovery time 4, against the bound of 5
 for both. An older mispredict selected while a recovery runs starts again
-from its own edge 2, and the pending restore is cancelled.
+from its own edge 2. The pending restore still takes place at its edge 4,
+and only the new one sets ``dec_ready``.
 
 Exception walk-back
 ~~~~~~~~~~~~~~~~~~~

@@ -170,7 +170,7 @@ class HebeRcuModel:
         self.store_commits = []
         self.flush_seq = None
         self.trap = None
-        self.recovery = None
+        self.recovery = []
         self.exception = None
         self.hold = False
         self.count_enable = True
@@ -200,7 +200,7 @@ class HebeRcuModel:
         return not self.reset_pipeline[1]
 
     def recovering(self):
-        return self.recovery is not None or self.exception is not None
+        return bool(self.recovery) or self.exception is not None
 
     # State views for benches
 
@@ -537,15 +537,15 @@ class HebeRcuModel:
         self.renamed_group = None
 
         # The snapshot is read in the next cycle and restored at the edge after it.
-        self.recovery = {"edges": 2, "checkpoint": report.ckpt}
+        # A restore still pending takes place at its own edge.
+        self.recovery.append({"edges": 2, "checkpoint": report.ckpt})
         self._count_later("MISPRED", 1)
 
     def _advance_recovery(self):
-        if self.recovery is None:
-            return
-        self.recovery["edges"] -= 1
-        if self.recovery["edges"] == 0:
-            branch = self.recovery["checkpoint"]
+        for pending in self.recovery:
+            pending["edges"] -= 1
+        while self.recovery and self.recovery[0]["edges"] == 0:
+            branch = self.recovery.pop(0)["checkpoint"]
             self._restore(branch)
 
             # Keep the branch checkpoint and release every younger one. A branch
@@ -554,7 +554,6 @@ class HebeRcuModel:
             kept = (branch - oldest) % CHECKPOINTS + 1
             self.checkpoint_count = kept if kept <= self.checkpoint_count else 0
             self.checkpoint_next = (branch + 1) % CHECKPOINTS
-            self.recovery = None
 
     def _restore(self, index):
         checkpoint = self.checkpoints[index]
@@ -584,7 +583,7 @@ class HebeRcuModel:
         self.alloc = fault
         self.decode_buffer.clear()
         self.renamed_group = None
-        self.recovery = None
+        self.recovery = []
         self.exception = {"phase": "walk", "edges": 0, "restore": restore, "walk": walk}
 
     def _advance_walk(self):
